@@ -43,6 +43,12 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
 # 156 ps of slew at its leaf buffers: long clock wires get repeaters.
 repair_clock_nets -max_wire_length 50
 
+# A level's own adjustment of the built tree (the top delays its slices'
+# clock pins to its registers' mean arrival)
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement

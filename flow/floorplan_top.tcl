@@ -364,10 +364,14 @@ proc place_in_box {insts x_low y_low x_high y_high guide} {
   return [llength $insts]
 }
 
-# Engines 0 to 3: the south strip, centred on the gap between the columns
+# Engines 0 to 3: the foot of the gap between the columns and the south
+# strip beside it. Spread 30 um along the strip under the slices, their
+# wires overflowed the strip's tracks on their way into the gap.
+set south_half 12
 set south [engine_registers {0 1 2 3}]
-set placed [place_in_box $south [um [expr {$x_gap_centre - 30}]] 0 \
-                                [um [expr {$x_gap_centre + 30}]] [um $margin_south] south]
+set placed [place_in_box $south [um [expr {$x_gap_centre - $south_half}]] 0 \
+                                [um [expr {$x_gap_centre + $south_half}]] \
+                                [um [expr {$margin_south + 20}]] south]
 puts "floorplan: $placed south port registers"
 
 # Engines 4 to 7: the west end of slot A2, beside their pins
@@ -419,8 +423,8 @@ create_blockage -region [list 0 $y_slot(3) $x_a $die_height] -soft
 
 # The south strip and the west strip below slot A2 carry port wires: only
 # the south port registers' own part of the strip takes logic.
-create_blockage -region [list 0 0 [expr {$x_gap_centre - 30}] $margin_south] -soft
-create_blockage -region [list [expr {$x_gap_centre + 30}] 0 $die_width $margin_south] -soft
+create_blockage -region [list 0 0 [expr {$x_gap_centre - $south_half}] $margin_south] -soft
+create_blockage -region [list [expr {$x_gap_centre + $south_half}] 0 $die_width $margin_south] -soft
 create_blockage -region [list 0 $margin_south $x_a [expr {$y_slot(2) - $channel}]] -soft
 
 # The gap between the columns carries the B slices' buses and the south

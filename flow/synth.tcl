@@ -43,6 +43,17 @@ if {[info exists ::env(BLOCKS)]} {
 read_slang --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Registers named in KEEP_REGS keep flops of their own. Synthesis would
+# otherwise merge registers of equal function: at the top, the eight
+# per-slice reset registers with the engine and binning ready flags, so
+# that one flop drove every slice and every ready output.
+if {[info exists ::env(KEEP_REGS)]} {
+  foreach register $::env(KEEP_REGS) {
+    select -assert-count 1 $design/c:\$driver\$$register
+    setattr -set keep 1 $design/c:\$driver\$$register
+  }
+}
+
 # Generic synthesis, flat within this level
 synth -top $design -flatten -noabc
 opt -purge

@@ -12,18 +12,22 @@ BLOCKS_lusk_tdu       := tdu_slice
 BLOCK_VIEWS_lusk_tdu  := build/lusk_tdu/views
 # Synchronizer stages stay off the scan chains
 SCAN_EXCLUDE_lusk_tdu := *_sync.stage1_reg *.*_sync_reg
+# Registers of equal function that keep flops of their own (flow/synth.tcl)
+KEEP_REGS_lusk_tdu    := $(foreach s,0 1 2 3 4 5 6 7,g_slice_reset[$(s)].rst_q) \
+  u_scheduler.ready_q u_link_rx0.ready_q u_link_rx1.ready_q
 LEVEL_INPUTS_lusk_tdu := flow/top_place_hook.tcl flow/top_scan_stitch.tcl flow/top_cts_hook.tcl
 
 TOP_OUT   := build/lusk_tdu
+TOP_THREADS ?= 8
 TOP_VIEWS := $(BLOCK_VIEWS_lusk_tdu)
 SLICE_OUT := build/tdu_slice
 
-# The top routes up to M7 and runs on four cores. Its own chains are
+# The top routes up to M7 on TOP_THREADS cores. Its own chains are
 # stitched by clock, its edge registers are released after global
 # placement, and its slices' clock pins are delayed after the tree.
 TOP_MAKE = SCAN_STITCH=flow/top_scan_stitch.tcl PLACE_HOOK=flow/top_place_hook.tcl \
   CTS_HOOK=flow/top_cts_hook.tcl \
-  $(MAKE) --no-print-directory DESIGN=lusk_tdu NUM_THREADS=4 MAX_ROUTING_LAYER=M7
+  $(MAKE) --no-print-directory DESIGN=lusk_tdu NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7
 
 .PHONY: top-views top-synth top-floorplan top-pdn top-place-global top-place top-cts \
         top-route top-finish top-congestion top-image top-ir

@@ -27,15 +27,31 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
 }
 set internal [expr {([lindex $internal 0] + [lindex $internal 1]) / 2}]
 
+# Late arrival of the clock at a pin. Both corners are loaded, so the
+# late figure is the slow corner's, like the view's figures above; the
+# early one would mix in the fast corner.
 proc pin_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late  [get_property $pin arrival_max_rise]
-  return [expr {($early + $late) / 2}]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Mean late arrival at the clock pins of the top's own registers
+proc mean_clock_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    set sum [expr {$sum + [pin_arrival $pin]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "top_cts_hook: no register clock pins at the top"
+  }
+  return [expr {$sum / $count}]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [mean_clock_arrival clk $corner]
+set target [mean_clock_arrival]
 puts [format "top_cts_hook: top registers' mean arrival %.1f ps, slice internal mean %.1f ps" \
   $target $internal]
 

@@ -179,9 +179,14 @@ module lusk_tdu (
     .rst_n_out (apb_rst_n)
   );
 
-  // one reset register per slice
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {8{core_rst_n}};
+  // One reset register per slice, each a flop of its own (the flow keeps
+  // them apart: merged, one flop drove every slice across the die)
+  for (genvar s = 0; s < 8; s++) begin : g_slice_reset
+    logic rst_q;
+    always_ff @(posedge clk) begin
+      rst_q <= core_rst_n;
+    end
+    assign slice_rst_n[s] = rst_q;
   end
 
   // ----------------------------------------------------------------------

@@ -718,17 +718,6 @@ module lusk_tdu_tb;
     end
   endtask
 
-  task automatic wait_delivered(input int limit);
-    int waited;
-    waited = 0;
-    while (!(pipes_empty() && u_model.all_delivered() && engines_quiet())) begin
-      step();
-      waited++;
-      if (waited > limit)
-        fail($sformatf("no progress: %0d tiles undelivered", u_model.pending_tiles()));
-    end
-  endtask
-
   // ----------------------------------------------------------------------
   // Engine settings
   // ----------------------------------------------------------------------
@@ -751,11 +740,6 @@ module lusk_tdu_tb;
 
   task automatic engine_request(input int e, input int count);
     engine_limit[e] = engine_requested[e] + count;
-  endtask
-
-  task automatic engines_hold();
-    for (int e = 0; e < ENGINES; e++)
-      engine_limit[e] = engine_requested[e];
   endtask
 
   task automatic pulse_retire(input int e);

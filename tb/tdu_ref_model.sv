@@ -14,7 +14,6 @@ module tdu_ref_model;
   // Batch contents
   // ----------------------------------------------------------------------
   class tdu_batch;
-    int          index;
     bit          marker_seen [2];
     bit          closed;
     int unsigned sub_stamp   [TILES][2][$];
@@ -22,18 +21,15 @@ module tdu_ref_model;
     int unsigned expect_pointer [TILES][$];
     bit          delivered   [TILES];
     int          tile_count;
-    int          entry_count;
     int          delivered_count;
     int          retired_count;
     int          blocks_used [SLICES];
     bit          slice_pipe  [SLICES][2];
     int          overflow_count;
 
-    function new(int number);
-      index = number;
+    function new();
       closed = 0;
       tile_count = 0;
-      entry_count = 0;
       delivered_count = 0;
       retired_count = 0;
       overflow_count = 0;
@@ -71,7 +67,6 @@ module tdu_ref_model;
         end
         if (n0 + n1 > 0)
           tile_count++;
-        entry_count += n0 + n1;
       end
     endfunction
   endclass
@@ -91,8 +86,6 @@ module tdu_ref_model;
   int          port_index   [ENGINES];
   int          port_batch   [ENGINES];
   int          port_last_local [ENGINES][SLICES];
-  int          port_refs    [ENGINES];
-  int          port_tiles   [ENGINES];
 
   // engine accounting as the scheduler sees it
   int          outstanding  [ENGINES];
@@ -112,8 +105,6 @@ module tdu_ref_model;
   longint      last_ref_cycle;
   int          batches_closed;
 
-  bit          quiet;
-
   // ----------------------------------------------------------------------
   // Helpers
   // ----------------------------------------------------------------------
@@ -129,7 +120,7 @@ module tdu_ref_model;
 
   function automatic tdu_batch get_batch(int number);
     if (!batches.exists(number))
-      batches[number] = new(number);
+      batches[number] = new();
     return batches[number];
   endfunction
 
@@ -153,8 +144,6 @@ module tdu_ref_model;
       port_tile[e] = 0;
       port_index[e] = 0;
       port_batch[e] = 0;
-      port_refs[e] = 0;
-      port_tiles[e] = 0;
       outstanding[e] = 0;
       accepted[e] = 0;
       held_tile[e].delete();
@@ -176,7 +165,6 @@ module tdu_ref_model;
   endfunction
 
   initial begin
-    quiet = 1;
     reset_core();
     reset_counters();
   end
@@ -308,9 +296,6 @@ module tdu_ref_model;
     where = $sformatf("port %0d cycle %0d ref {batch %0d first %0d last %0d tile %0d pointer 0x%05h}",
                       engine, cycle, batch_field, first, last, tile, pointer);
 
-    if (!quiet)
-      $display("%s", where);
-
     // start of a tile
     if (!port_busy[engine]) begin
       if (!first)
@@ -337,7 +322,6 @@ module tdu_ref_model;
       if (local_index <= port_last_local[engine][slice])
         fail({where, $sformatf(": slice %0d tiles out of grant order on this port", slice)});
       port_last_local[engine][slice] = local_index;
-      port_tiles[engine]++;
       if (held_tile[engine].size() >= outstanding[engine])
         fail({where, ": more tiles than accepted requests"});
       batch.delivered[tile] = 1;
@@ -369,7 +353,6 @@ module tdu_ref_model;
     if (last)
       port_busy[engine] = 0;
 
-    port_refs[engine]++;
     total_refs++;
     if (first_ref_cycle < 0)
       first_ref_cycle = cycle;
@@ -404,27 +387,12 @@ module tdu_ref_model;
     return count;
   endfunction
 
-  function automatic bit all_delivered();
-    for (int b = 0; b < batches_closed; b++)
-      if (batches[b].delivered_count != batches[b].tile_count)
-        return 0;
-    return 1;
-  endfunction
-
   function automatic int pending_tiles();
     int count;
     count = 0;
     for (int b = 0; b < batches_closed; b++)
       count += batches[b].tile_count - batches[b].delivered_count;
     return count;
-  endfunction
-
-  function automatic int tiles_in(int number);
-    return batches.exists(number) ? batches[number].tile_count : 0;
-  endfunction
-
-  function automatic int entries_in(int number);
-    return batches.exists(number) ? batches[number].entry_count : 0;
   endfunction
 
   function automatic int sum_range_drops();
@@ -457,11 +425,6 @@ module tdu_ref_model;
 
   function automatic bit port_idle(int engine);
     return !port_busy[engine];
-  endfunction
-
-  // tile that an engine must retire next, -1 for none
-  function automatic int oldest_held(int engine);
-    return held_tile[engine].size() > 0 ? held_tile[engine][0] : -1;
   endfunction
 
 endmodule
