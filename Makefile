@@ -117,7 +117,12 @@ place:        $(OUT)/4_place.odb
 cts:          $(OUT)/5_cts.odb
 route:        $(OUT)/6_route.odb
 finish:       $(OUT)/7_final.odb
+# Named alone, views builds both levels' hand-off views (flow/project.mk)
+ifeq ($(origin DESIGN),command line)
 views:        $(OUT)/stamps/views.done
+else
+views:        handoff
+endif
 
 $(STAMPS)/synth.hash: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl)

@@ -53,7 +53,8 @@ set_output_delay {*}$outside -min 0   $engine_refs
 set_output_delay {*}$outside -max 550 $engine_ready
 set_output_delay {*}$outside -min 0   $engine_ready
 
-# Scan chains 0 to 16
+# Scan chains 0 to 16. Each scan port is gated with scan_en beside its
+# pin, so these ports carry only constants in this mode.
 set core_scan_in  [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain <= 16} {incr chain} {
@@ -83,19 +84,6 @@ set_input_delay  {*}$outside -max 500 [get_ports {scan_in[17]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[17]}]
 set_output_delay {*}$outside -max 550 [get_ports {scan_out[17]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[17]}]
-
-# ----------------------------------------------------------------------
-# Scan ports
-# ----------------------------------------------------------------------
-# The chains run from the south edge to slices at the far end of the L,
-# and carry nothing while scan_en is low: scan_in reaches only SI pins,
-# which a scan flop selects only while shifting, and scan_out is read only
-# while shifting. These paths get two core cycles here; the shift mode
-# times them at its own period.
-set_multicycle_path 2 -setup -from [get_ports scan_in*]
-set_multicycle_path 1 -hold  -from [get_ports scan_in*]
-set_multicycle_path 2 -setup -to   [get_ports scan_out*]
-set_multicycle_path 1 -hold  -to   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------
 # Resets

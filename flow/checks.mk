@@ -34,7 +34,7 @@ define expect_failure
 	@if [ "$$(tail -1 $(2))" = "CHECK PASS" ] || ! grep -q "^CHECK FAIL" $(2); then \
 	  echo "$(1): the check did not fail on its bad input, log $(2)"; exit 1; fi
 	@for item in $(3); do \
-	  grep -q "^FAIL $$item:" $(2) || { echo "$(1): no failure of $$item, log $(2)"; exit 1; }; done
+	  grep -qF -- "FAIL $$item:" $(2) || { echo "$(1): no failure of $$item, log $(2)"; exit 1; }; done
 	@echo "$(1): fails on its bad input at $(3), as it must"
 endef
 

@@ -184,6 +184,79 @@ puts [format "cts: ungated registers at %.1f ps (late, slow corner); %d early ga
   $target [llength $early] $delays]
 
 # ----------------------------------------------------------------------
+# Leaf nets
+# ----------------------------------------------------------------------
+
+# The gated branches still came out later than the ungated registers
+# (slice run r2: ungated mean 299 ps, gated groups 324 to 338 ps), which
+# delay ahead of a gate cannot mend. A leaf net whose sinks arrive more
+# than 12 ps before the mean of all registers gets a copy of its driver
+# in front of its sinks, up to three rounds.
+proc leaf_nets {nets} {
+  set leaves {}
+  foreach net $nets {
+    set sinks {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![regexp {^(BUF|INV|ICG)} [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend sinks $load
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+if {$blocks eq ""} {
+  set leaf_delays 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    lassign [walk_tree [get_nets clk]] all_sinks all_nets
+    set registers_now {}
+    foreach sink $all_sinks {
+      if {[string match ICG* [get_property [get_cells -of_objects $sink] ref_name]]} {
+        set gated [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $sink] \
+          -filter "direction == output"]]
+        lassign [walk_tree $gated] gated_sinks gated_nets
+        lappend registers_now {*}$gated_sinks
+        lappend all_nets {*}$gated_nets
+      } else {
+        lappend registers_now $sink
+      }
+    }
+    set all_mean [mean_arrival $registers_now]
+    set padded 0
+    foreach leaf [leaf_nets $all_nets] {
+      lassign $leaf net sinks
+      set error [expr {[mean_arrival $sinks] - $all_mean}]
+      if {$error >= -12.0} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} continue
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      if {![string match BUF* $master]} {
+        set master BUFx4_ASAP7_75t_$tag_main
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $sinks {
+        lassign [pin_location $sink] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name clock_leaf_delay_[incr leaf_delays]
+      insert_buffer -buffer_cell $master -load_pins $sinks \
+        -location [list [expr {$sum_x / [llength $sinks] / $dbu}] [expr {$sum_y / [llength $sinks] / $dbu}]] \
+        -buffer_name $name -net_name $name
+      incr padded
+    }
+    puts [format "cts: round %d, registers' mean %.1f ps, %d early leaf nets delayed" $round $all_mean $padded]
+    if {$padded == 0} break
+  }
+}
+
+# ----------------------------------------------------------------------
 # Repair with the built tree
 # ----------------------------------------------------------------------
 

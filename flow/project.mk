@@ -76,3 +76,40 @@ ci-layout:
 ci:
 	$(MAKE) -j3 --output-sync=target ci-function-slice ci-function-top ci-layout
 	@echo "ci: every step passed"
+
+# ----------------------------------------------------------------------
+# Whole sign-off and hand-off views
+# ----------------------------------------------------------------------
+
+# Both levels from their RTL to GDS, the slice first, each judged by the
+# signoff command and the project's own checks. Every step runs, and the
+# target fails at the end if any step failed.
+.PHONY: signoff handoff handoff-copy top-level-views
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory DESIGN=tdu_slice views || exit 1; \
+	signoff run signoff/tdu_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory DESIGN=tdu_slice checks || status=1; \
+	$(MAKE) --no-print-directory top-finish || exit 1; \
+	signoff run signoff/lusk_tdu.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory DESIGN=lusk_tdu checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level failed, see above"; fi; \
+	exit $$status
+
+# GDS, abstract, Liberty for each corner, netlist, parasitics and
+# constraints of each level, gathered in build/handoff/LEVEL.
+top-level-views: top-views
+	$(TOP_MAKE) views
+
+handoff:
+	$(MAKE) --no-print-directory DESIGN=tdu_slice views
+	$(MAKE) --no-print-directory DESIGN=tdu_slice handoff-copy
+	$(MAKE) --no-print-directory top-level-views
+	$(MAKE) --no-print-directory DESIGN=lusk_tdu handoff-copy
+
+handoff-copy:
+	@mkdir -p build/handoff/$(DESIGN)
+	cp $(OUT)/final.gds $(OUT)/$(DESIGN).lef $(OUT)/$(DESIGN)_SS.lib $(OUT)/$(DESIGN)_TT.lib \
+	  $(OUT)/$(DESIGN)_FF.lib $(OUT)/final.v $(OUT)/final.spef $(SDC_FUNC) $(SDC_SHIFT) build/handoff/$(DESIGN)/
+	@echo "$(DESIGN): hand-off views in build/handoff/$(DESIGN)"

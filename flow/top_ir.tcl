@@ -13,7 +13,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Each slice draws its own power at its M6 pins: the slice's SRAMs at the
 # specification's figures and its logic at SLICE_LOGIC_MW.
 set slice_mw [expr {4 * 3.0 + 1.5 + $::env(SLICE_LOGIC_MW)}]
-foreach inst [lmap cell [get_cells u_slice*] {get_name $cell}] {
+foreach inst [lmap cell [get_cells -filter "ref_name == tdu_slice" *] {get_name $cell}] {
   set_pdnsim_inst_power -inst $inst -power [expr {$slice_mw * 1e-3}]
 }
 puts [format "top_ir: %.1f mW for each slice" $slice_mw]

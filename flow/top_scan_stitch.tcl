@@ -119,3 +119,55 @@ foreach {chain clock} {16 clk 17 pclk} {
   puts "top_scan_stitch: chain $chain ($clock) has [llength $order] flops"
 }
 close $report
+
+# ----------------------------------------------------------------------
+# Scan port gating
+# ----------------------------------------------------------------------
+
+# The chains cross the die from the south edge, so their port paths take
+# up to 1.4 ns in functional mode (run 8: 236 ps short of one cycle). Each
+# scan port is gated with scan_en beside its pin, which holds the chains'
+# port paths constant while scan_en is low and needs no timing exception.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$tag_main]
+set enable_net  [[$block findBTerm scan_en] getNet]
+
+proc pin_center {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_gate {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+set gated 0
+for {set chain 0} {$chain < 18} {incr chain} {
+  # scan_in: the port drives the gate, the gate drives the old loads
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$bterm getNet]
+  set inner_net [odb::dbNet_create $block "scan_in_gated_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  set gate [odb::dbInst_create $block $gate_master "scan_in_gate_$chain"]
+  [$gate findITerm A] connect $port_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $inner_net
+  place_gate $gate [pin_center $bterm]
+
+  # scan_out: the chain's end drives the gate, the gate drives the port
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set chain_net [$bterm getNet]
+  set port_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $bterm disconnect
+  $bterm connect $port_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $port_net
+  place_gate $gate [pin_center $bterm]
+  incr gated 2
+}
+puts "top_scan_stitch: $gated scan ports gated with scan_en"

@@ -108,34 +108,51 @@ def loads_of(module):
     return loads
 
 
-def successors(loads, net, end_net, chains_below, depth=0, inverted=0):
+def enable_nets(loads):
+    """scan_en and the nets of its buffer tree, non-inverting."""
+    nets = {"scan_en"}
+    pending = ["scan_en"]
+    while pending:
+        for master, name, pin, bit, pins in loads.get(pending.pop(), []):
+            output = pins.get("Y", [None])[0]
+            if (master == "assign" or (is_buffer(master) and not is_inverter(master) and pin == "A")) \
+                    and output and output not in nets:
+                nets.add(output)
+                pending.append(output)
+    return nets
+
+
+def successors(loads, net, end_net, chains_below, enables, depth=0, inverted=0):
     """Next chain elements on a net: (kind, inverted, name, next net or length)."""
     found = []
     if net == end_net:
         found.append(("end", inverted, None, None))
     for master, name, pin, bit, pins in loads.get(net, []):
+        # A scan port gate passes its data input while scan_en is high
+        gate = master.startswith("AND2") and pin == "A" and pins.get("B", [None])[0] in enables
         if master.startswith("SDFH") and pin == "SI":
             found.append(("flop", inverted, name, pins.get("QN", [None])[0]))
         elif master in chains_below and pin == "scan_in":
             found.append(("block", inverted, f"{name}/{bit}", (master, bit, pins)))
-        elif (master == "assign" or (is_buffer(master) and pin == "A")) and depth < 64:
+        elif (master == "assign" or (is_buffer(master) and pin == "A") or gate) and depth < 64:
             output = pins.get("Y", [None])[0]
             flip = 1 if is_inverter(master) else 0
             if output:
-                found += successors(loads, output, end_net, chains_below, depth + 1, inverted ^ flip)
+                found += successors(loads, output, end_net, chains_below, enables, depth + 1, inverted ^ flip)
     return found
 
 
 def trace(module, count, chains_below):
     """Length, inversion and flop names of each chain, or the fault."""
     loads = loads_of(module)
+    enables = enable_nets(loads)
     result = []
     for chain in range(count):
         net = f"scan_in[{chain}]"
         end_net = f"scan_out[{chain}]"
         length, inverted, flops, seen, fault = 0, 0, [], set(), None
         while True:
-            steps = successors(loads, net, end_net, chains_below)
+            steps = successors(loads, net, end_net, chains_below, enables)
             ends = [step for step in steps if step[0] == "end"]
             onward = [step for step in steps if step[0] != "end"]
             if ends and not onward:
