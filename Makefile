@@ -83,7 +83,9 @@ YOSYS    = env $(FLOW_ENV) yosys -c
 # A stage reruns when the content of its inputs or its settings change,
 # whatever the files' dates: each stamp holds a hash of both and is only
 # rewritten when that hash changes.
-COMMON_INPUTS := flow/common.tcl $(SDC_FUNC)
+# A hardened block's views are inputs of every stage of the level above.
+BLOCK_VIEW_FILES := $(foreach block,$(BLOCKS),$(addprefix $(BLOCK_VIEWS)/$(block),.lef _SS.lib _TT.lib _FF.lib))
+COMMON_INPUTS := flow/common.tcl $(SDC_FUNC) $(BLOCK_VIEW_FILES)
 
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -161,7 +163,7 @@ $(OUT)/6_route.odb: $(STAMPS)/route.hash
 	$(call run,6_route,$(OPENROAD) flow/route.tcl)
 
 $(STAMPS)/finish.hash: $(OUT)/6_route.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/finish.tcl)
+	$(call stamp,$< $(COMMON_INPUTS) flow/finish.tcl $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).gds))
 $(OUT)/7_final.odb: $(STAMPS)/finish.hash
 	$(call run,7_finish,$(OPENROAD) flow/finish.tcl)
 

@@ -383,6 +383,12 @@ A slice's flip-flops are split evenly over its two chains. Chain lengths come
 from the scan insertion of each level, and the scan shift simulation runs every
 chain end to end.
 
+The chains start and end at the south edge and reach the far end of the L,
+so their port paths take up to 1.4 ns. Each top-level scan port is therefore
+gated with ``scan_en`` by an AND gate beside its pin. In ``func`` the ports
+are constant and need no timing exception, and in ``shift`` they are timed at
+the shift mode's 4 ns budgets.
+
 4. Floorplan
 ============
 
@@ -589,6 +595,15 @@ drives the top's flip-flops and the eight slice clock pins. It is balanced
 with the insertion delay that each slice's timing view gives. The 100 ps skew
 limit applies across both levels and is measured on flat timing. The ``pclk``
 tree is small and serves only the APB logic at the west end of A2.
+
+Inside a slice the tree builder clocked the gated groups (prefetch queues,
+free-list links, record queues) about 30 ps after the ungated registers. After
+the tree is built, every leaf net whose registers arrive more than 12 ps before
+the mean of all registers gets a copy of its driver in front of its sinks,
+for up to three rounds. The SRAM clock pins join the ungated tree at the
+registers' arrival. At the top, after the tree is built, each slice clock pin
+that is early gets buffers until the slice's mean register arrival, taken from
+its timing view, lies within 12 ps of the top registers' mean.
 
 5. Sizes
 ========
@@ -872,3 +887,11 @@ read with the reference model ``tdu_ref_model``. Table 25 lists its runs.
    ``reset_apb``          ``presetn`` alone, both resets together, random start
    ``random``             Random traffic over several batches
    =====================  ==========================================================
+
+9.3 RTL freeze
+--------------
+
+The RTL is frozen at commit ``30929fe``, the last RTL change, which gave each
+slice's reset register a flop of its own. Later RTL changes need a reason from
+a report, a review finding or a failing test, and each is listed in this
+section with that reason.

@@ -28,7 +28,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+# At the top, each hold buffer reroutes its nets one at a time, which ran
+# for hours there and then stopped on congestion (GRT-0232, run 9), so a
+# level may leave hold to be repaired on the routed layout (ROUTE_HOLD=0).
+if {![info exists ::env(ROUTE_HOLD)] || $::env(ROUTE_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+}
 keep_sites_for_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route.congestion_incremental.rpt

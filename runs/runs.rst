@@ -8,7 +8,7 @@ Lusk-TDU Runs
 Table 1 lists every layout run that decided something, newest last. Slack is
 in ps at the SS corner with 5% OCV and 30 ps setup uncertainty, hold at the
 worse of SS and FF with 5 ps. Timing before routing uses the flow's estimated
-parasitics and is marked (est.). DRC is the router's marker count. Area is
+parasitics and is marked (est.), or (GR est.) for the global router's. DRC is the router's marker count. Area is
 standard-cell area. Each run has a record of its own, named in the last
 column.
 
@@ -70,3 +70,30 @@ column.
      - n/a
      - 4,250
      - `top_r5_cts.rst`
+   * - tdu_slice
+     - GDS
+     - +39.4
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 4,943
+     - `slice_r3_route.rst`
+   * - lusk_tdu
+     - global route (stopped)
+     - -67.5 (GR est.)
+     - -126.9
+     - -156.9 (GR est.)
+     - 0
+     - n/a
+     - 4,394 at the tree
+     - `top_r9_route.rst` (run 8)
+   * - lusk_tdu
+     - global route (GRT-0232)
+     - -143.2 (GR est.)
+     - -10,452
+     - -170.8 (GR est.)
+     - 0
+     - n/a
+     - 4,744 at the tree
+     - `top_r9_route.rst` (run 9)

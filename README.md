@@ -8,53 +8,61 @@ primitive references in stamp order over credit-based ports. It is built in
 ASAP7 at 900 MHz as a hardened slice, `tdu_slice` (8 copies, 5 SRAMs each),
 under an L-shaped top, `lusk_tdu`.
 
-![tdu_slice, run 2, routed](runs/tdu_slice_r2.png)
+![tdu_slice, run 3, routed](runs/tdu_slice_r3.png)
 
-*`tdu_slice` after routing (run r2): SRAM row on the south edge, ports on the
+*`tdu_slice` after routing (run r3): SRAM row on the south edge, ports on the
 north edge; free list west, writer in the middle, tile reader east.*
 
 ## Status
 
-**Not signed off.** No level has a SIGNOFF PASS. The slice is routed to GDS
-(run r2) and its whole sign-off run fails only on DRC (two via rules, 81
-markers) and on its figures not being recorded yet. The top is placed with
-its clock tree and meets timing there on estimated parasitics, but it is not
-routed: it has no GDS and no whole sign-off run. The figures come from the
-runs named in each row, on the RTL of commit `308ae94` and the flow of the
-commit that added this table; records are in `runs/`.
+**Not signed off.** No level has a SIGNOFF PASS. The RTL is frozen at commit
+`30929fe`. The slice is routed to GDS (run r3, built by the flow of commit
+`c210ca4`) and its whole sign-off run is OPEN: 26 checks pass, and the static
+drop (1.008% VDD, 1.094% VSS against 1%) and two via rules of DRC stand in
+`signoff/pending`. The top is placed and clock-tree built with timing met on
+the placement estimate, but its global route shows nets that cross a slice
+detouring to the die's edges, which leaves it 143 ps short of setup and
+171 ps short of hold at global-route parasitics (run 9). It has no routed
+layout, GDS, whole sign-off run or flat timing yet; run 10 (hold left to the
+routed layout) was still routing when this README was written. Records are
+in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, slice | 1.111 ns, slack >= 0 | +77.2 ps | slice r2, sign-off |
-| Hold at SS and FF, 5 ps uncertainty, slice | slack >= 0 | +3.4 ps | slice r2, sign-off |
-| Setup / hold, top, clock tree, estimated parasitics | slack >= 0 | +4.9 / +7.6 ps | top r5 (not routed) |
-| Data-net transition, slice | 150 ps | met | slice r2, sign-off |
-| Clock-net transition, slice | 80 ps | 68.1 ps worst pin | slice r2, `make check-clock-slew` |
-| Core-clock skew across both levels | 100 ps | 117.5 ps OCV hold skew in the slice alone (open); flat timing not run on a routed top | slice r2 |
-| Slice utilization | 54% | 53.9% at floorplan, 58.4% routed | slice r2, `make check-targets` |
-| Top channels | at most 12 um | 8.1, 10.8 and 11.2 um | top r5 |
-| SLVT share | at most 32% of cells | 0.6% slice, 1.0% top | slice r2, top r5 |
-| Hold buffers (after the ECO) | under 10% of cell area | 4.5% slice, before any ECO | slice r2, `make check-targets` |
-| Static IR drop, slice share | 1% | within 1% | slice r2, sign-off |
-| Static IR drop, top share | 2% | 6.1% VDD, estimate at run 5 (open) | top r5 |
-| DRC | no class beyond a stock block's | 41 V1.S.3, 40 V1.M1.EN.1 (open) | slice r2, sign-off |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, slice | 1.111 ns, slack >= 0 | +39.4 ps | slice r3, sign-off |
+| Hold at SS and FF, 5 ps uncertainty, slice | slack >= 0 | +3.4 ps | slice r3, sign-off |
+| Setup / hold, top, at the clock tree, placement estimate | slack >= 0 | +6.9 / +9.3 ps | top r9 |
+| Setup / hold, top, global-route estimate | slack >= 0 | -143.2 / -170.8 ps (open) | top r9 |
+| Data-net transition, slice | 150 ps | met | slice r3, sign-off |
+| Clock-net transition | 80 ps | 65.4 ps slice (every tree pin, `make checks`); 75.2 ps top at the tree | slice r3, top r9 |
+| Core-clock skew across both levels | 100 ps | slice alone 41.7 ps at SS, 31.8 ps at FF (flat timing of the slice, `make checks`); across both levels not measured, since the top is not routed | slice r3 |
+| Slice utilization | 54% | 53.9% at floorplan, 58.9% routed | slice r3 |
+| Top channels | at most 12 um | 8.1, 10.8 and 11.2 um | top r9 floorplan |
+| SLVT share | at most 32% of cells | 0.4% slice, 3.7% top at the tree | slice r3, top r9 |
+| Hold buffers (after the ECO) | under 10% of cell area | 4.4% slice, before any ECO | slice r3, `make checks` |
+| Static IR drop, slice share | 1% | 1.008% VDD, 1.094% VSS (open) | slice r3, sign-off |
+| Static IR drop, top share | 2% | 5.5% VDD, 5.9% VSS estimate with each slice's power at one node (open) | top r8 tree, `make top-ir` |
+| DRC | no class beyond a stock block's | 50 V1.S.3, 40 V1.M1.EN.1 on 36 of 160 windows (open) | slice r3, sign-off |
 | `drain_refs_per_cycle` | at least 7.0 | 7.946 | bench, workload |
 | `bin_stall_cycles` | 0 | 0 | bench, workload |
 | `first_ref_cycles` | at most 10 | 9 | bench, latency |
-| Slice cells | 24,000 planned (48,000 limit) | 27,089 synthesized, 32,213 routed | slice r2 |
-| Top cells | 15,000 planned (30,000 limit) | 30,601 at the clock tree | top r5 |
+| Slice cells | 48,000 in the limits | 24,706 logic cells synthesized (27,089 with buffers), 32,606 routed | slice r3, sign-off |
+| Top cells | 30,000 in the limits | 22,906 synthesized, 34,128 at the clock tree | top r9 |
 | Mutants, top: all / control | 85% / 70% | 93% (28 of 30) / 75% (15 of 20) | top mutant run on commit e11b787 |
 
 Closed: the specification, interface and review table; the protocol models;
-the full RTL; the testbench with all twelve runs passing; coverage and mutants at both
-levels; the slice routed to GDS with setup, hold, slew and
-drop met, passing 24 sign-off checks including equivalence, gate simulation,
-crossings and LVS; the project's own checks on the slice (scan shift through
-both chains, four-state reset, clock slew, targets, flat timing of the slice
-alone). Open: the slice's two DRC rules, the top's routing and its whole
-sign-off, flat timing and skew across both levels, the top's IR drop and
-cell count (about twice the plan's estimate), and the late-change ECO. Open sign-off items stand in
-`signoff/pending` with their figures. The RTL is not frozen yet.
+the full RTL, now frozen; the testbench with all twelve runs passing;
+coverage and mutants at both levels, in CI; the slice routed to GDS with
+setup, hold and slew met, passing 26 sign-off checks including equivalence,
+gate simulation, crossings, LVS and its recorded figures; the project's own
+checks on the slice (scan shift through both chains, four-state reset, clock
+slew at every tree pin, targets, flat timing of the slice alone); scan
+chains at both levels, with the top's ports gated by `scan_en` and shifted
+through all 18 chains on the placed top; `make signoff` and `make views`.
+Open: the slice's drop and two via rules; the top's routing (nets over the
+slices), GDS, whole sign-off, flat timing and skew across both levels; the
+top's IR drop and cell count; and the late-change ECO. Open sign-off items
+stand in `signoff/pending` with their figures.
 
 ## Tools
 
@@ -69,10 +77,12 @@ Debian package `rumur`.
 | Command | Does |
 |---|---|
 | `make ci` | The test command (about 15 minutes here): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
-| `make synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
+| `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
 | `make top-synth ... top-finish` | The same for the top (`build/lusk_tdu/`) |
 | `make model` | Both protocol models (outside CI) |
-| `make checks` | The project's own checks of what sign-off does not judge |
+| `make checks` | The project's own checks of what sign-off does not judge (`DESIGN=` the level) |
+| `make signoff` | Both levels from RTL to GDS, the slice first, each judged by `signoff run` and `make checks` |
+| `make views` | The hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in `build/handoff/` |
 | `signoff run signoff/tdu_slice.toml` | Sign-off of the slice, then `signoff/lusk_tdu.toml` for the top |
 
 ## Contents
