@@ -21,6 +21,17 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top 0.15
 
+# Over a hardened block the global router gave its top layer no path: nets
+# crossing a slice went round by the die's edges, four times their span
+# (top runs 8 and 9). The layer above is therefore given to it with no
+# capacity, so that the top layer counts in full and nothing lands above.
+if {$blocks ne ""} {
+  set tech [ord::get_db_tech]
+  set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top] getRoutingLevel] + 1}]] getName]
+  set_routing_layers -signal $bottom-$above -clock M4-$above
+  set_global_routing_layer_adjustment $above 1.0
+}
+
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -28,12 +39,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-# At the top, each hold buffer reroutes its nets one at a time, which ran
-# for hours there and then stopped on congestion (GRT-0232, run 9), so a
-# level may leave hold to be repaired on the routed layout (ROUTE_HOLD=0).
-if {![info exists ::env(ROUTE_HOLD)] || $::env(ROUTE_HOLD)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 keep_sites_for_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route.congestion_incremental.rpt
@@ -45,7 +51,8 @@ report_stage 6_global_route
 # Detailed route
 # ----------------------------------------------------------------------
 
-detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer $bottom -top_routing_layer $top
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 

@@ -24,10 +24,9 @@ SLICE_OUT := build/tdu_slice
 
 # The top routes up to M7 on TOP_THREADS cores. Its own chains are
 # stitched by clock, its edge registers are released after global
-# placement, its slices' clock pins are delayed after the tree, and its
-# hold is left to the routed layout.
+# placement, and its slices' clock pins are delayed after the tree.
 TOP_MAKE = SCAN_STITCH=flow/top_scan_stitch.tcl PLACE_HOOK=flow/top_place_hook.tcl \
-  CTS_HOOK=flow/top_cts_hook.tcl ROUTE_HOLD=0 \
+  CTS_HOOK=flow/top_cts_hook.tcl \
   $(MAKE) --no-print-directory DESIGN=lusk_tdu NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7
 
 .PHONY: top-views top-synth top-floorplan top-pdn top-place-global top-place top-cts \

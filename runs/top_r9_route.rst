@@ -59,9 +59,11 @@ run 316 um, out along M4 to the die's west edge, up M5 in the 4 um strip
 there and back; ``net19499`` spans 84 um and runs 271 um the same way. The
 guides use no M7, though M7 is the top's layer over the slices. With every
 M7 power strap removed, a second global route of the same database laid
-both nets the same way, so the straps are not the cause. The router's
-treatment of the slice (a block whose abstract obstructs M1 to M6) is the
-next thing to read. The placement estimate takes these nets straight, so the
+both nets the same way, so the straps are not the cause. Nor is the
+slice's abstract: with its M1 to M6 obstructions taken out of the master, the
+nets still went round. With M8 allowed as well, the same database routed both
+nets straight over the slice on M7 (guides of 79 and 84 um). So the global
+router uses M7 over a slice only when M7 is not its top layer. The placement estimate takes these nets straight, so the
 clock tree was balanced on wires a quarter of their real length: one clock
 buffer stage reads 195 ps at global-route parasitics, the clock of the APB
 counters' gate arrives 300 ps after their registers' (hold -143.5 ps on the
@@ -73,12 +75,40 @@ Each hold buffer that the repair inserts reroutes its nets at once. In run 8
 this ran for two hours without ending and was stopped; in run 9 it stopped
 on ``[ERROR GRT-0232] Routing congestion too high``.
 
-Run 10 restarts run 9 from its clock tree with hold left to the routed layout
-(``ROUTE_HOLD=0`` for the top), to reach a routed, filled GDS of the top and
-a first whole sign-off run, with the setup and hold misses above listed. Its
-figures are added here when it ends. The fix of the cause is a floorplan and
-clock-tree matter for the next runs: a path for nets over the slices, or
-a clock trunk laid in the channels and the column gap.
+Run 10 restarted run 9 from its clock tree with hold left to the routed
+layout. Its repair at global-route parasitics ended, but the incremental
+global route after it had not ended 40 minutes later, and the run was
+stopped once the cause above was found.
+
+The fix: the global router is given the layer above the top's (M8) with an
+adjustment of 1.0, so M7 is no longer its top layer and nothing may land on
+M8, and the detailed router is held to M2 to M7 (``route.tcl``). A probe of
+that setting on run 9's clock tree, before any repair:
+
+.. list-table:: Table 2. Run 9's clock tree at global-route parasitics
+   :header-rows: 1
+
+   * - Figure
+     - M7 as top layer (run 9)
+     - M8 closed above M7 (probe)
+   * - M7 resources seen by the router
+     - 775,177
+     - 1,589,200
+   * - Global route time
+     - 12.9 min, 0 overflow
+     - 2.0 min, 0 overflow
+   * - Wire length
+     - 1,002 mm
+     - 894 mm
+   * - Setup WNS / TNS at SS
+     - -330.8 / -42,827
+     - -12.6 / -164
+   * - Hold WNS
+     - -170.8
+     - -11.4
+
+Run 11 routes run 9's clock tree with this fix, and with hold repaired at
+global route again, since the misses there are now small.
 
 .. image:: lusk_tdu_place_r9.png
    :width: 60%
