@@ -15,8 +15,8 @@ set dbu   [$block getDefUnits]
 set tech  [ord::get_db_tech]
 
 # Layer adjustments as in the routing stage
-array set adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
-set_routing_layers -signal M2-M7 -clock M4-M7
+array set adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15 M8 1.0}
+set_routing_layers -signal M2-M8 -clock M4-M8
 foreach layer [array names adjustment] {
   set_global_routing_layer_adjustment $layer $adjustment($layer)
 }
