@@ -97,3 +97,12 @@ column.
      - n/a
      - 4,744 at the tree
      - `top_r9_route.rst` (run 9)
+   * - lusk_tdu
+     - global route, repaired
+     - +8.5 (GR est.)
+     - 0
+     - +6.9 (GR est.)
+     - 0
+     - n/a
+     - n/a
+     - `top_r9_route.rst` (run 11)

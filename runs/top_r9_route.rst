@@ -108,7 +108,11 @@ that setting on run 9's clock tree, before any repair:
      - -11.4
 
 Run 11 routes run 9's clock tree with this fix, and with hold repaired at
-global route again, since the misses there are now small.
+global route again, since the misses there are now small. At global-route
+parasitics its repair met both: 750 nets got 1,236 buffers for slew, setup
+went from -21.8 ps (37 endpoints) to +8.5 ps, and hold from -18.1 ps to
++6.9 ps with 6 resized cells. Detailed routing, fill and GDS of run 11 had
+not ended when this record was written.
 
 .. image:: lusk_tdu_place_r9.png
    :width: 60%

@@ -17,22 +17,27 @@ north edge; free list west, writer in the middle, tile reader east.*
 
 **Not signed off.** No level has a SIGNOFF PASS. The RTL is frozen at commit
 `30929fe`. The slice is routed to GDS (run r3, built by the flow of commit
-`c210ca4`) and its whole sign-off run is OPEN: 26 checks pass, and the static
+`c210ca4`; the routing stage has changed since for the top, and now names
+the detailed router's layers, so a rebuild may differ in detail) and its whole sign-off run is OPEN: 26 checks pass, and the static
 drop (1.008% VDD, 1.094% VSS against 1%) and two via rules of DRC stand in
 `signoff/pending`. The top is placed and clock-tree built with timing met on
-the placement estimate, but its global route shows nets that cross a slice
-detouring to the die's edges, which leaves it 143 ps short of setup and
-171 ps short of hold at global-route parasitics (run 9). It has no routed
-layout, GDS, whole sign-off run or flat timing yet; run 10 (hold left to the
-routed layout) was still routing when this README was written. Records are
-in `runs/`.
+the placement estimate (run 9). Its global routes (runs 8 and 9) sent nets
+that cross a slice round by the die's edges, because the global router gives
+its top layer no path over a hardened block; at those parasitics the top
+missed setup by 143 ps and hold by 171 ps after repair. The routing stage now
+gives the router M8 with no capacity above M7, which on run 9's clock tree
+brought the misses before repair to -12.6 ps setup and -11.4 ps hold, and the
+global route from 12.9 to 2 minutes. Run 11, with that fix, met setup
+(+8.5 ps) and hold (+6.9 ps) after repair at global-route parasitics, and was
+in detailed routing when this README was written, so the top has no routed
+layout, GDS, whole sign-off run or flat timing yet. Records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 30 ps uncertainty, slice | 1.111 ns, slack >= 0 | +39.4 ps | slice r3, sign-off |
 | Hold at SS and FF, 5 ps uncertainty, slice | slack >= 0 | +3.4 ps | slice r3, sign-off |
 | Setup / hold, top, at the clock tree, placement estimate | slack >= 0 | +6.9 / +9.3 ps | top r9 |
-| Setup / hold, top, global-route estimate | slack >= 0 | -143.2 / -170.8 ps (open) | top r9 |
+| Setup / hold, top, global-route estimate | slack >= 0 | +8.5 / +6.9 ps after repair (run 11; run 9 before the routing fix: -143.2 / -170.8) | top r11 |
 | Data-net transition, slice | 150 ps | met | slice r3, sign-off |
 | Clock-net transition | 80 ps | 65.4 ps slice (every tree pin, `make checks`); 75.2 ps top at the tree | slice r3, top r9 |
 | Core-clock skew across both levels | 100 ps | slice alone 41.7 ps at SS, 31.8 ps at FF (flat timing of the slice, `make checks`); across both levels not measured, since the top is not routed | slice r3 |
@@ -59,9 +64,9 @@ checks on the slice (scan shift through both chains, four-state reset, clock
 slew at every tree pin, targets, flat timing of the slice alone); scan
 chains at both levels, with the top's ports gated by `scan_en` and shifted
 through all 18 chains on the placed top; `make signoff` and `make views`.
-Open: the slice's drop and two via rules; the top's routing (nets over the
-slices), GDS, whole sign-off, flat timing and skew across both levels; the
-top's IR drop and cell count; and the late-change ECO. Open sign-off items
+Open: the slice's drop and two via rules; the top's routing, GDS, whole
+sign-off, flat timing and skew across both levels; the
+top's IR drop; and the late-change ECO. Open sign-off items
 stand in `signoff/pending` with their figures.
 
 ## Tools
