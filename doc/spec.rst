@@ -482,7 +482,10 @@ edge are on M5 and pins on a vertical edge on M4.
 
 Slices route signals on M2 to M6 and the top on M2 to M7. M7 is vertical, so
 the top crosses a slice only from north to south. East-west traffic runs in A2
-and in the channels. Table 13 gives the routing pitches, taken from the kit's
+and in the channels. The global router gave its top layer no path over a
+hardened block, and sent every crossing net round by the die's edges, so at
+the top it is given M8 as well, with no capacity, and the detailed router is
+held to M2 to M7. Table 13 gives the routing pitches, taken from the kit's
 technology LEF and its track definitions. M2 has seven tracks per 0.270 um row
 rather than the LEF's nominal 45 nm pitch.
 
