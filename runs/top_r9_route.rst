@@ -111,7 +111,9 @@ Run 11 routes run 9's clock tree with this fix, and with hold repaired at
 global route again, since the misses there are now small. At global-route
 parasitics its repair met both: 750 nets got 1,236 buffers for slew, setup
 went from -21.8 ps (37 endpoints) to +8.5 ps, and hold from -18.1 ps to
-+6.9 ps with 6 resized cells. Detailed routing, fill and GDS of run 11 had
++6.9 ps with 6 resized cells. After the incremental global route the stage
+report read setup +1.7 ps and hold +25.4 ps at SS, hold +6.4 ps at FF.
+Detailed routing, fill and GDS of run 11 had
 not ended when this record was written.
 
 .. image:: lusk_tdu_place_r9.png

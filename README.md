@@ -81,7 +81,7 @@ Debian package `rumur`.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (17 minutes for a clean clone here, on commit 8b9ea59): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | The test command (15 minutes for a clean clone here, on commit b905bee): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
 | `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
 | `make top-synth ... top-finish` | The same for the top (`build/lusk_tdu/`) |
 | `make model` | Both protocol models (outside CI) |
