@@ -51,8 +51,9 @@ report_stage 6_global_route
 # Detailed route
 # ----------------------------------------------------------------------
 
-detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $bottom -top_routing_layer $top
+# Detailed routing keeps to the level's own layers
+set_routing_layers -signal $bottom-$top -clock M4-$top
+detailed_route -output_drc $reports/6_route.drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 

@@ -113,8 +113,13 @@ parasitics its repair met both: 750 nets got 1,236 buffers for slew, setup
 went from -21.8 ps (37 endpoints) to +8.5 ps, and hold from -18.1 ps to
 +6.9 ps with 6 resized cells. After the incremental global route the stage
 report read setup +1.7 ps and hold +25.4 ps at SS, hold +6.4 ps at FF.
-Detailed routing, fill and GDS of run 11 had
-not ended when this record was written.
+Run 11 then stopped at the detailed
+router's call, ``[ERROR DRT-0509] -bottom_routing_layer is deprecated. Use
+set_routing_layers command instead.``; the routing stage now sets the
+level's layers with ``set_routing_layers`` before ``detailed_route``, which
+was seen to start pin access on the slice's routed database. Run 12 repeats
+run 11 with that correction; it had not reached detailed routing when this
+record was written, so the top has no routed layout or GDS yet.
 
 .. image:: lusk_tdu_place_r9.png
    :width: 60%

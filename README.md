@@ -28,9 +28,11 @@ missed setup by 143 ps and hold by 171 ps after repair. The routing stage now
 gives the router M8 with no capacity above M7, which on run 9's clock tree
 brought the misses before repair to -12.6 ps setup and -11.4 ps hold, and the
 global route from 12.9 to 2 minutes. Run 11, with that fix, met setup
-(+8.5 ps) and hold (+6.9 ps) after repair at global-route parasitics, and was
-in detailed routing when this README was written, so the top has no routed
-layout, GDS, whole sign-off run or flat timing yet. Records are in `runs/`.
+(+8.5 ps) and hold (+6.9 ps) after repair at global-route parasitics, then
+stopped on a deprecated option of the detailed router, now corrected. Run 12
+repeats it and was still before detailed routing when this README was
+written, so the top has no routed layout, GDS, whole sign-off run or flat
+timing yet. Records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
