@@ -109,7 +109,7 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place place-global cts route finish views slice-abstract
+.PHONY: synth floorplan pdn place place-global cts route eco finish views slice-abstract
 
 synth:        $(OUT)/1_synth.v
 floorplan:    $(OUT)/2_floorplan.odb
@@ -118,6 +118,7 @@ place-global: $(OUT)/4_place_global.odb
 place:        $(OUT)/4_place.odb
 cts:          $(OUT)/5_cts.odb
 route:        $(OUT)/6_route.odb
+eco:          $(OUT)/6_eco.odb
 finish:       $(OUT)/7_final.odb
 # Named alone, views builds both levels' hand-off views (flow/project.mk)
 ifeq ($(origin DESIGN),command line)
@@ -162,7 +163,16 @@ $(STAMPS)/route.hash: $(OUT)/5_cts.odb FORCE
 $(OUT)/6_route.odb: $(STAMPS)/route.hash
 	$(call run,6_route,$(OPENROAD) flow/route.tcl)
 
-$(STAMPS)/finish.hash: $(OUT)/6_route.odb FORCE
+# A level with hardened blocks repairs timing on its routed database
+# (flow/eco.tcl) before fill; the slice goes from routing to fill.
+ROUTED_DB = $(OUT)/$(if $(BLOCKS),6_eco,6_route).odb
+
+$(STAMPS)/eco.hash: $(OUT)/6_route.odb FORCE
+	$(call stamp,$< $(COMMON_INPUTS) flow/eco.tcl)
+$(OUT)/6_eco.odb: $(STAMPS)/eco.hash
+	$(call run,6_eco,$(OPENROAD) flow/eco.tcl)
+
+$(STAMPS)/finish.hash: $(ROUTED_DB) FORCE
 	$(call stamp,$< $(COMMON_INPUTS) flow/finish.tcl $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).gds))
 $(OUT)/7_final.odb: $(STAMPS)/finish.hash
 	$(call run,7_finish,$(OPENROAD) flow/finish.tcl)

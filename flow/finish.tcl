@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
-open_stage $out/6_route.odb
+# A level with hardened blocks takes the database of its timing repair
+# after routing (eco.tcl).
+open_stage $out/[expr {$blocks ne "" ? "6_eco" : "6_route"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -25,6 +27,20 @@ check_supplies
 # ----------------------------------------------------------------------
 # Final database, netlist and parasitics
 # ----------------------------------------------------------------------
+
+# A net that kept a port's name after the port moved to a net of its own
+# (the scan ports' gates) would be joined to the port by write_verilog,
+# which gave sign-off 16 loops and 16 ports with two drivers (run 13).
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[$bterm getName]_internal"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets with a port's name renamed"
 
 write_db $out/7_final.odb
 write_def $out/7_final.def

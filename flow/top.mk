@@ -30,7 +30,7 @@ TOP_MAKE = SCAN_STITCH=flow/top_scan_stitch.tcl PLACE_HOOK=flow/top_place_hook.t
   $(MAKE) --no-print-directory DESIGN=lusk_tdu NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7
 
 .PHONY: top-views top-synth top-floorplan top-pdn top-place-global top-place top-cts \
-        top-route top-finish top-congestion top-image top-ir
+        top-route top-eco top-finish top-congestion top-image top-ir
 
 top-synth:        top-views ; $(TOP_MAKE) synth
 top-floorplan:    top-views ; $(TOP_MAKE) floorplan
@@ -39,6 +39,7 @@ top-place-global: top-views ; $(TOP_MAKE) place-global
 top-place:        top-views ; $(TOP_MAKE) place
 top-cts:          top-views ; $(TOP_MAKE) cts
 top-route:        top-views ; $(TOP_MAKE) route
+top-eco:          top-views ; $(TOP_MAKE) eco
 top-finish:       top-views ; $(TOP_MAKE) finish
 
 # ----------------------------------------------------------------------

@@ -106,3 +106,21 @@ column.
      - n/a
      - n/a
      - `top_r9_route.rst` (run 11)
+   * - tdu_slice
+     - GDS
+     - +48.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,942
+     - `slice_r4_route.rst`
+   * - lusk_tdu
+     - GDS
+     - -32.3
+     - -100.8
+     - +3.6
+     - 0
+     - 0
+     - 4,909
+     - `top_r13_route.rst`

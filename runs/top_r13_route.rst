@@ -1,0 +1,147 @@
+=====================================================
+lusk_tdu, run 13: the top routed to GDS and judged
+=====================================================
+
+Run 13 repeats run 11 (run 9's clock tree, the routing stage of commit
+1da7903) from the routing stage to GDS: ``make top-finish
+OUT=build/lusk_tdu_r9 TOP_OUT=build/lusk_tdu_r9
+BLOCK_VIEWS_lusk_tdu=build/lusk_tdu_r9/views TOP_THREADS=10``. Run 12, the
+same command, was stopped by the end of a session before detailed routing.
+The slices are run r3's views and GDS.
+
+Routing
+=======
+
+Global routing and its repair came out as in run 11 (setup +1.7 ps, hold
++25.4 ps at SS and +6.4 ps at FF after the incremental global route, no
+overflow). Detailed routing took 1 h 40 min on 10 threads (peak 20.7 GB) and
+ended with no violation after 23 passes: 14,812 markers after the first,
+48 from the 14th to the 16th, none at the 23rd. Wire: 819 mm, 525,902 vias,
+no wire above M7.
+
+.. list-table:: Table 1. Run 13 by stage (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Global route (GR est.)
+     - Routed, extracted (flow)
+     - Sign-off
+   * - Setup WNS / TNS at SS
+     - +1.7 / 0
+     - -32.3 / -100.8
+     - -32.3, 8 of 9,626 endpoints
+   * - Hold WNS, SS / FF
+     - +25.4 / +6.4
+     - +22.7 / +3.6
+     - +3.6 (worst corner)
+   * - Cells / cell area
+     - 35,486 / 4,909.4 um2
+     - 35,486 / 4,909.4 um2
+     - 22,906 synthesised
+   * - Worst clock-tree pin slew, SS
+     - n/a
+     - 65.2 ps (7,082 pins)
+     - met (clocks)
+
+Setup lost 34 ps from the global router's estimate to extraction. The
+worst path, ``u_scheduler.retire_q[3]`` to ``u_scheduler.remaining[42]``,
+runs 1,066 ps of logic and wire (three wire buffers after the launch flop)
+with a launch clock of 642 ps against a capture clock of 577 ps.
+
+Sign-off
+========
+
+``signoff run signoff/lusk_tdu.toml -D top_out=build/lusk_tdu_r9 -D
+slice_views=build/lusk_tdu_r9/views -j 8``, both modes, all corners: 53 min
+in all, DRC's own share 46 min (429 of 2,142 windows). Verdict SIGNOFF FAIL: 21 checks
+pass (among them bench, coverage, mutants, gatesim, crossings, clocks,
+corners, sdc, constrained, exceptions, routing, lvs, grid, power at
+282.15 mW with each slice at its own 33.79 mW). The run was made without
+``--record``, so its ``record`` item is an error: no top row stands in
+``runs/signoff.csv``. Each other miss has a row in ``signoff/pending``:
+
+.. list-table:: Table 2. Run 13's sign-off misses
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as read
+   * - slack
+     - setup -32.3 ps at SS, 8 endpoints
+     - the path above
+   * - electrical
+     - slew up to 1.493 ns (227 pins at SS), 59 ports without a buffer
+     - APB outputs 500 um from their one buffer (the APB registers sit in
+       the logic region, their pins at the north of the west edge); scan
+       nets, which the flow's SDC holds constant with scan_en = 0, were
+       never repaired
+   * - structure, equiv, rtl
+     - 16 loops, 16 ports with two drivers; 16 slice scan inputs differ
+     - a net kept its scan_out port's name after the port's gate took the
+       port, and the written netlist joined them; the scan port gates are
+       not in the RTL
+   * - ir
+     - 3.32% VDD, 3.39% VSS against 2%
+     - each slice is one node at its centre drawing 53.6 mA; the worst top
+       cell reads 1.85%
+   * - drc
+     - V1.M1.EN.1 90, V1.S.3 131, all inside the slices
+     - the slice's via faults
+   * - levels
+     - the slice's own run is OPEN
+     - the slice's via faults
+
+Project checks
+==============
+
+``make DESIGN=lusk_tdu checks OUT=build/lusk_tdu_r9
+BLOCK_VIEWS_lusk_tdu=build/lusk_tdu_r9/views
+NETLIST_lusk_tdu=build/lusk_tdu_r9/final.v
+SPEF_lusk_tdu=build/lusk_tdu_r9/final.spef`` on run 13 with the slice's
+run-r3 netlist and parasitics:
+
+- Clock slew at every tree pin, both modes, SS and FF: pass, 65.2 ps at
+  worst (6,668 pins).
+- Four-state reset simulation of the RTL: pass, every control output known.
+- Scan shift through all 18 chains of the routed netlist: pass (53,654
+  flops). It passed although every scan_out port of this netlist also has
+  the chain's last net as a second driver (the naming fault above): the
+  check does not look for a port with two drivers. Listed as a weakness.
+- Targets: SLVT 4.0% of cells, hold buffers 1.3% of cell area, every channel
+  at most 11.232 um, channel usage at most 64.9%: pass. Core-clock skew
+  across both levels: fail, 199.3 ps at SS and 126.5 ps at FF against 100;
+  the top's registers arrive from 583 to 782 ps at SS (mean 643), earliest
+  ``g_slice_reset[6].rst_q``, latest ``u_scheduler.bin_entries_q[84]``.
+- Flat timing (both levels' netlists and SPEF): setup -32.3 ps at SS, as in
+  sign-off; hold -10.2 ps at FF (TNS -64.3 ps), on paths from slice outputs
+  to top registers (``u_slice3/ref_pointer[10]`` to
+  ``u_xbar.in_pointer[70]``), which sign-off, timing the slices by their
+  views, reads as met; 32 drivers without parasitics, the scan port gates'
+  nets of the naming fault.
+
+Changes made after run 13
+=========================
+
+- ``finish.tcl`` renames a net that keeps a port's name after the port has
+  moved to another net, before the database and netlist are written.
+- A repair stage on the routed database of a level with blocks
+  (``flow/eco.tcl``, ``make top-eco``), between routing and fill: the
+  extracted parasitics are read, every port is buffered, slew is repaired
+  with scan_en free and long wires split at 100 um, then setup (10 ps
+  margin) and hold; only new and resized cells move, and every net on one
+  of them is routed again. On a probe of run 13's routed database at the
+  placement estimate, port buffers and a 100 um wire limit left no slew
+  miss; 150 um left the APB outputs at 246 ps, and without scan_en freed
+  the scan nets kept theirs.
+
+Its first full application (run 14, 7 threads) buffered 382 ports,
+inserted 922 slew buffers and resized 157 cells, met setup (+10.8 ps) and
+hold (+10.1 ps) on the extracted and estimated parasitics, and sent 2,946
+nets to the detailed router, whose first pass ended with 25,022 markers;
+it had not ended when this record was written.
+
+.. image:: lusk_tdu_r13.png
+   :width: 80%
+
+Run 13 routed: the eight slices grey, the top's logic in slot A2, the
+column and row channels between the slices.

@@ -16,60 +16,71 @@ north edge; free list west, writer in the middle, tile reader east.*
 ## Status
 
 **Not signed off.** No level has a SIGNOFF PASS. The RTL is frozen at commit
-`30929fe`. The slice is routed to GDS (run r3, built by the flow of commit
-`c210ca4`; the routing stage has changed since for the top, and now names
-the detailed router's layers, so a rebuild may differ in detail) and its whole sign-off run is OPEN: 26 checks pass, and the static
-drop (1.008% VDD, 1.094% VSS against 1%) and two via rules of DRC stand in
-`signoff/pending`. The top is placed and clock-tree built with timing met on
-the placement estimate (run 9). Its global routes (runs 8 and 9) sent nets
-that cross a slice round by the die's edges, because the global router gives
-its top layer no path over a hardened block; at those parasitics the top
-missed setup by 143 ps and hold by 171 ps after repair. The routing stage now
-gives the router M8 with no capacity above M7, which on run 9's clock tree
-brought the misses before repair to -12.6 ps setup and -11.4 ps hold, and the
-global route from 12.9 to 2 minutes. Run 11, with that fix, met setup
-(+8.5 ps) and hold (+6.9 ps) after repair at global-route parasitics, then
-stopped on a deprecated option of the detailed router, now corrected. Run 12
-repeats it and was still before detailed routing when this README was
-written, so the top has no routed layout, GDS, whole sign-off run or flat
-timing yet. Records are in `runs/`.
+`30929fe`. Both levels are routed to GDS and have had a whole sign-off run.
+
+The slice (run r4, flow of commit `10660c2`) is OPEN: 26 checks pass, and two
+via rules of DRC (V1.S.3, V1.M1.EN.1, which the router's technology LEF does
+not state) stand in `signoff/pending`. Run r4 closed the slice's static drop
+(0.350% VDD, 0.365% VSS against 1%) with M5 straps at 2.16 um.
+
+The top (run 13, flow of commit `1da7903`, on the slice's run-r3 views and
+GDS) is routed with no router violation and streamed to GDS, and its whole
+sign-off run reads FAIL: 21 checks pass, and setup (-32.3 ps at SS, 8
+endpoints), slew on the APB outputs and the scan nets, port buffers, the
+scan ports' gates in structure, equivalence and RTL comparison, IR drop
+(3.32% VDD, 3.39% VSS against 2%, each slice one node), the slice's via
+rules, the levels check and the unrecorded run miss; every miss but the
+record stands in `signoff/pending` with its figure and cause. The net naming
+fault behind the loops is fixed in `finish.tcl`; a repair stage on the routed
+database (`flow/eco.tcl`, `make top-eco`) is written for the setup, slew and port-buffer misses and was in
+its first run (run 14) at this landing, not yet through detailed routing.
+Records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, slice | 1.111 ns, slack >= 0 | +39.4 ps | slice r3, sign-off |
-| Hold at SS and FF, 5 ps uncertainty, slice | slack >= 0 | +3.4 ps | slice r3, sign-off |
-| Setup / hold, top, at the clock tree, placement estimate | slack >= 0 | +6.9 / +9.3 ps | top r9 |
-| Setup / hold, top, global-route estimate | slack >= 0 | +8.5 / +6.9 ps after repair (run 11; run 9 before the routing fix: -143.2 / -170.8) | top r11 |
-| Data-net transition, slice | 150 ps | met | slice r3, sign-off |
-| Clock-net transition | 80 ps | 65.4 ps slice (every tree pin, `make checks`); 75.2 ps top at the tree | slice r3, top r9 |
-| Core-clock skew across both levels | 100 ps | slice alone 41.7 ps at SS, 31.8 ps at FF (flat timing of the slice, `make checks`); across both levels not measured, since the top is not routed | slice r3 |
-| Slice utilization | 54% | 53.9% at floorplan, 58.9% routed | slice r3 |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, slice | 1.111 ns, slack >= 0 | +48.2 ps | slice r4, sign-off |
+| Hold at SS and FF, 5 ps uncertainty, slice | slack >= 0 | +3.0 ps | slice r4, sign-off |
+| Setup, top, routed | slack >= 0 | -32.3 ps, 8 endpoints (open; +1.7 at global route) | top r13, sign-off |
+| Hold, top, routed | slack >= 0 | +3.6 ps | top r13, sign-off |
+| Data-net transition | 150 ps | slice met (r4, sign-off); top 1.493 ns at worst, 227 pins at SS (open) | slice r4, top r13, sign-off |
+| Clock-net transition | 80 ps | 65.4 ps slice (r3), 65.2 ps top (r13), every tree pin by `make checks` | slice r3, top r13 |
+| Core-clock skew across both levels | 100 ps | 199.3 ps at SS, 126.5 ps at FF (open): top registers 583 to 782 ps at SS, mean 643 ps; flat hold -10.2 ps at FF on slice-to-top paths (open) | top r13 with slice r3, `make checks` |
+| Slice utilization | 54% | 53.9% at floorplan, 58.9% routed | slice r4 |
 | Top channels | at most 12 um | 8.1, 10.8 and 11.2 um | top r9 floorplan |
-| SLVT share | at most 32% of cells | 0.4% slice, 3.7% top at the tree | slice r3, top r9 |
-| Hold buffers (after the ECO) | under 10% of cell area | 4.4% slice, before any ECO | slice r3, `make checks` |
-| Static IR drop, slice share | 1% | 1.008% VDD, 1.094% VSS (open) | slice r3, sign-off |
-| Static IR drop, top share | 2% | 5.5% VDD, 5.9% VSS estimate with each slice's power at one node (open) | top r8 tree, `make top-ir` |
-| DRC | no class beyond a stock block's | 50 V1.S.3, 40 V1.M1.EN.1 on 36 of 160 windows (open) | slice r3, sign-off |
+| SLVT share | at most 32% of cells | 0.4% slice, 4.0% top | slice r4, top r13 |
+| Hold buffers (after the ECO) | under 10% of cell area | 4.4% slice (r3), top 1.3% (r13), before any late-change ECO | `make checks` |
+| Static IR drop, slice share | 1% | 0.350% VDD, 0.365% VSS | slice r4, sign-off |
+| Static IR drop, top share | 2% | 3.32% VDD, 3.39% VSS with each slice one node at its centre; worst top cell 1.85% (open) | top r13, sign-off |
+| DRC | no class beyond a stock block's | slice: 84 V1.S.3, 44 V1.M1.EN.1 on 36 of 160 windows; top: 131 and 90 on 429 of 2,142 windows, all inside the slices (open) | slice r4, top r13, sign-off |
 | `drain_refs_per_cycle` | at least 7.0 | 7.946 | bench, workload |
 | `bin_stall_cycles` | 0 | 0 | bench, workload |
 | `first_ref_cycles` | at most 10 | 9 | bench, latency |
-| Slice cells | 48,000 in the limits | 24,706 logic cells synthesized (27,089 with buffers), 32,606 routed | slice r3, sign-off |
-| Top cells | 30,000 in the limits | 22,906 synthesized, 34,128 at the clock tree | top r9 |
+| Slice cells | 48,000 in the limits | 24,706 logic cells synthesized (27,089 with buffers), 32,595 routed | slice r4, sign-off |
+| Top cells | 30,000 in the limits | 22,906 synthesized, 35,486 routed | top r13, sign-off |
 | Mutants, top: all / control | 85% / 70% | 93% (28 of 30) / 75% (15 of 20) | top mutant run on commit e11b787 |
 
 Closed: the specification, interface and review table; the protocol models;
 the full RTL, now frozen; the testbench with all twelve runs passing;
-coverage and mutants at both levels, in CI; the slice routed to GDS with
-setup, hold and slew met, passing 26 sign-off checks including equivalence,
-gate simulation, crossings, LVS and its recorded figures; the project's own
-checks on the slice (scan shift through both chains, four-state reset, clock
-slew at every tree pin, targets, flat timing of the slice alone); scan
-chains at both levels, with the top's ports gated by `scan_en` and shifted
-through all 18 chains on the placed top; `make signoff` and `make views`.
-Open: the slice's drop and two via rules; the top's routing, GDS, whole
-sign-off, flat timing and skew across both levels; the
-top's IR drop; and the late-change ECO. Open sign-off items
-stand in `signoff/pending` with their figures.
+coverage and mutants at both levels, in CI; both levels routed to GDS with
+no router violation and judged by a whole sign-off run; the slice's setup,
+hold, slew and static drop, with 26 sign-off checks passing; on the top, 21
+sign-off checks passing (bench, coverage, mutants, gate simulation,
+crossings, clocks, LVS, routing, power and others); scan chains at both
+levels, all 18 of the top shifted on its routed netlist; the project's own
+checks on the routed top: clock slew at every tree pin (65.2 ps), four-state
+reset, scan shift, SLVT share, hold-buffer share, channel widths and usage;
+`make signoff` and `make views`.
+Open: the two via rules (slice and top); on the top, setup (-32.3 ps), slew
+and port buffers, the scan port gates that the RTL does not have (equivalence
+and RTL comparison), the netlist loops (fixed in `finish.tcl`, not yet in a
+judged layout), IR drop, and, by the project's flat timing across both
+levels, core-clock skew (199.3 ps at SS against 100) and hold at FF
+(-10.2 ps on paths from slice outputs to top registers, which the slice's
+timing view does not show); the repair stage on the routed top (run 14);
+and the late-change ECO. Weakness found: the project's scan shift check
+passed run 13's netlist, in which each scan_out port also had the chain's
+last net as a second driver; it does not look for a port with two drivers.
+Open sign-off items stand in `signoff/pending` with their figures.
 
 ## Tools
 
@@ -85,7 +96,7 @@ Debian package `rumur`.
 |---|---|
 | `make ci` | The test command (15 minutes for a clean clone here, on commit b905bee): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
 | `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
-| `make top-synth ... top-finish` | The same for the top (`build/lusk_tdu/`) |
+| `make top-synth ... top-route top-eco top-finish` | The same for the top (`build/lusk_tdu/`); `top-eco` repairs timing, slew and port buffers on the routed database |
 | `make model` | Both protocol models (outside CI) |
 | `make checks` | The project's own checks of what sign-off does not judge (`DESIGN=` the level) |
 | `make signoff` | Both levels from RTL to GDS, the slice first, each judged by `signoff run` and `make checks` |
