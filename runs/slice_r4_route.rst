@@ -66,8 +66,12 @@ the pin, and the pin ends there. Every V1.S.3 marker is a pair of V1 edges
 The technology LEF gives the router a V1 spacing of 18 nm and no enclosure
 rule, so it does not see either; no fix was tried in this run.
 
-The project's own checks were not rerun on run 4 when this record was
-written; the run-3 figures stand in the README until they are.
+The project's own checks (``make DESIGN=tdu_slice checks
+OUT=build/tdu_slice_r4`` with run 4's netlist and parasitics) all pass:
+clock slew 66.2 ps at worst over 10,302 tree pins, register clock spread
+37.9 ps at SS and 27.1 ps at FF in flat timing, both chains shift, SLVT 0.4%
+of cells, hold buffers 4.4% of cell area, 53.9% utilization at the
+floorplan.
 
 .. image:: tdu_slice_r4.png
    :width: 100%

@@ -43,12 +43,12 @@ Records are in `runs/`.
 | Setup, top, routed | slack >= 0 | -32.3 ps, 8 endpoints (open; +1.7 at global route) | top r13, sign-off |
 | Hold, top, routed | slack >= 0 | +3.6 ps | top r13, sign-off |
 | Data-net transition | 150 ps | slice met (r4, sign-off); top 1.493 ns at worst, 227 pins at SS (open) | slice r4, top r13, sign-off |
-| Clock-net transition | 80 ps | 65.4 ps slice (r3), 65.2 ps top (r13), every tree pin by `make checks` | slice r3, top r13 |
-| Core-clock skew across both levels | 100 ps | 199.3 ps at SS, 126.5 ps at FF (open): top registers 583 to 782 ps at SS, mean 643 ps; flat hold -10.2 ps at FF on slice-to-top paths (open) | top r13 with slice r3, `make checks` |
+| Clock-net transition | 80 ps | 66.2 ps slice (r4), 65.2 ps top (r13), every tree pin by `make checks` | slice r4, top r13 |
+| Core-clock skew across both levels | 100 ps | slice alone 37.9 ps at SS, 27.1 ps at FF (r4); across both levels 199.3 ps at SS, 126.5 ps at FF (open): top registers 583 to 782 ps at SS, mean 643 ps; flat hold -10.2 ps at FF on slice-to-top paths (open) | slice r4; top r13 with slice r3; `make checks` |
 | Slice utilization | 54% | 53.9% at floorplan, 58.9% routed | slice r4 |
 | Top channels | at most 12 um | 8.1, 10.8 and 11.2 um | top r9 floorplan |
 | SLVT share | at most 32% of cells | 0.4% slice, 4.0% top | slice r4, top r13 |
-| Hold buffers (after the ECO) | under 10% of cell area | 4.4% slice (r3), top 1.3% (r13), before any late-change ECO | `make checks` |
+| Hold buffers (after the ECO) | under 10% of cell area | 4.4% slice (r4), top 1.3% (r13), before any late-change ECO | `make checks` |
 | Static IR drop, slice share | 1% | 0.350% VDD, 0.365% VSS | slice r4, sign-off |
 | Static IR drop, top share | 2% | 3.32% VDD, 3.39% VSS with each slice one node at its centre; worst top cell 1.85% (open) | top r13, sign-off |
 | DRC | no class beyond a stock block's | slice: 84 V1.S.3, 44 V1.M1.EN.1 on 36 of 160 windows; top: 131 and 90 on 429 of 2,142 windows, all inside the slices (open) | slice r4, top r13, sign-off |
