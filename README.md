@@ -44,7 +44,7 @@ Records are in `runs/`.
 | Hold, top, routed | slack >= 0 | +3.6 ps | top r13, sign-off |
 | Data-net transition | 150 ps | slice met (r4, sign-off); top 1.493 ns at worst, 227 pins at SS (open) | slice r4, top r13, sign-off |
 | Clock-net transition | 80 ps | 66.2 ps slice (r4), 65.2 ps top (r13), every tree pin by `make checks` | slice r4, top r13 |
-| Core-clock skew across both levels | 100 ps | slice alone 37.9 ps at SS, 27.1 ps at FF (r4); across both levels 199.3 ps at SS, 126.5 ps at FF (open): top registers 583 to 782 ps at SS, mean 643 ps; flat hold -10.2 ps at FF on slice-to-top paths (open) | slice r4; top r13 with slice r3; `make checks` |
+| Core-clock skew across both levels | 100 ps | slice alone 37.9 ps at SS, 27.1 ps at FF (r4); across both levels 199.3 ps at SS, 126.5 ps at FF (open): clock pins from 583 to 782 ps at SS, mean 643 ps; flat hold -10.2 ps at FF on slice-to-top paths (open) | slice r4; top r13 with slice r3; `make checks` |
 | Slice utilization | 54% | 53.9% at floorplan, 58.9% routed | slice r4 |
 | Top channels | at most 12 um | 8.1, 10.8 and 11.2 um | top r9 floorplan |
 | SLVT share | at most 32% of cells | 0.4% slice, 4.0% top | slice r4, top r13 |
