@@ -1,11 +1,15 @@
 # ----------------------------------------------------------------------
 # eco.tcl  Timing repair on the routed database
 # ----------------------------------------------------------------------
-# Reads 6_route.odb and its extracted parasitics, buffers the ports,
-# repairs slew with the scan nets included, then setup and hold, legalizes only the new and changed cells, takes the wires off every
+# Reads 6_route.odb and its extracted parasitics, repairs setup and then
+# hold, legalizes only the new and changed cells, takes the wires off every
 # net with a new, resized or moved cell, routes those nets again and writes
 # 6_eco.odb with its extracted parasitics. With nothing to repair the
-# database passes through unchanged.
+# database passes through unchanged. Port buffers and slew belong to the
+# routing stage: done here (run 14), they moved 1,519 cells and sent
+# 2,946 nets back to the detailed router, whose first pass left 25,022
+# markers and whose second stopped on a port without an access point
+# (DRT-1231, bin1_data[19]).
 
 source flow/common.tcl
 open_stage $out/6_route.odb
@@ -22,15 +26,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Ports. Sign-off wants a buffer between every port and the logic, and the
-# top's APB outputs ran up to 500 um from one buffer to their pins (1.5 ns
-# of slew in run 13). The scan nets are repaired with scan_en free: held
-# at 0 by the functional SDC, the repair took them for constants and left
-# them (0.3 to 1.6 ns in shift), and the shift SDC holds scan_en at 1.
-# Long wires are split at 100 um; 150 um left 246 ps at the APB outputs.
-# This runs ahead of the incremental global route, on the placement
-# estimate: with the router's incremental state open, buffer_ports
-# stopped with a signal 8 in the placer's legal-position search.
 # Wires count by their extraction; a net that the repair makes or changes
 # is estimated from its placement.
 estimate_parasitics -placement
@@ -38,10 +33,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/6_route.spef
 }
 report_stage 6_eco_before
-unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_$tag_main
-repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 100
-read_sdc $::env(SDC)
 
 # The global route of the changed nets
 set_routing_layers -signal $bottom-$top -clock M4-$top

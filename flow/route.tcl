@@ -11,6 +11,29 @@ set bottom $::env(MIN_ROUTING_LAYER)
 set top    $::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------
+# Slew ahead of routing, at a level with blocks
+# ----------------------------------------------------------------------
+
+# Run 13 (the top) met sign-off's slew nowhere near its ports and scan
+# nets: its APB outputs ran up to 500 um from one buffer to their pins
+# (1.49 ns), 59 ports met logic with no buffer, and the scan nets, which
+# the functional SDC holds constant with scan_en = 0, were never repaired
+# (0.3 to 1.6 ns in shift). Slew is repaired with scan_en free, and long
+# wires are split at 100 um (150 um left 246 ps at the APB outputs on a
+# probe of run 13). A buffer on every port as well (run 15, 382 buffers)
+# left the global route 18 overflows at the foot of the column gap, over
+# the slices' edges, so ports keep their drivers.
+if {$blocks ne ""} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 100
+  read_sdc $::env(SDC)
+  keep_sites_for_hold
+  detailed_placement
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 

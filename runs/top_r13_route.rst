@@ -126,19 +126,37 @@ Changes made after run 13
   moved to another net, before the database and netlist are written.
 - A repair stage on the routed database of a level with blocks
   (``flow/eco.tcl``, ``make top-eco``), between routing and fill: the
-  extracted parasitics are read, every port is buffered, slew is repaired
-  with scan_en free and long wires split at 100 um, then setup (10 ps
-  margin) and hold; only new and resized cells move, and every net on one
-  of them is routed again. On a probe of run 13's routed database at the
-  placement estimate, port buffers and a 100 um wire limit left no slew
-  miss; 150 um left the APB outputs at 246 ps, and without scan_en freed
-  the scan nets kept theirs.
+  extracted parasitics are read, setup is repaired with a 10 ps margin and
+  then hold; only new and resized cells move, and every net on one of them
+  is routed again.
+- Port buffers and slew repair with scan_en free and long wires split at
+  100 um. On a probe of run 13's routed database at the placement estimate
+  these left no slew miss; 150 um left the APB outputs at 246 ps, and
+  without scan_en freed the scan nets kept theirs.
 
-Its first full application (run 14, 7 threads) buffered 382 ports,
-inserted 922 slew buffers and resized 157 cells, met setup (+10.8 ps) and
-hold (+10.1 ps) on the extracted and estimated parasitics, and sent 2,946
-nets to the detailed router, whose first pass ended with 25,022 markers;
-it had not ended when this record was written.
+Run 14 did both on run 13's routed database (7 threads): it buffered 382
+ports, inserted 922 slew buffers and resized 157 cells, met setup
+(+10.8 ps) and hold (+10.1 ps) on the extracted and estimated parasitics,
+and sent 2,946 nets to the detailed router. Its first pass left 25,022
+markers (most of them shorts and end-of-line keep-outs on M2 to M4)
+and its second stopped after 15 minutes on ``[ERROR DRT-1231] Pin
+PIN/bin1_data[19] does not have access point``. The port buffers and slew
+repair therefore moved to the routing stage, ahead of the global route, for
+a level with blocks (``route.tcl``), and the repair stage keeps setup and
+hold only.
+
+Run 15 took run 13's clock tree through that routing stage (12 threads):
+382 port buffers, 405 slew buffers in 203 nets, then a global route that
+ended after its 50 extra passes with 18 overflows (17 on M6, one on M2),
+all at the foot of the column gap (x = 197 to 217 um, y = 3 to 18 um), 17 of
+them over the east edge of slice A0 (``u_slice4``) and one over the west
+edge of slice B0 (``u_slice0``), and 991 mm of wire
+against run 13's 894. The port buffers were taken out again.
+
+Run 16 repeats run 15 without port buffers: 402 slew buffers in 252 nets,
+31 cells resized, and a global route with no overflow in 2.7 minutes
+(915 mm of wire). It was in its repair at global-route parasitics when
+this record was written, before detailed routing.
 
 .. image:: lusk_tdu_r13.png
    :width: 80%

@@ -29,11 +29,18 @@ sign-off run reads FAIL: 21 checks pass, and setup (-32.3 ps at SS, 8
 endpoints), slew on the APB outputs and the scan nets, port buffers, the
 scan ports' gates in structure, equivalence and RTL comparison, IR drop
 (3.32% VDD, 3.39% VSS against 2%, each slice one node), the slice's via
-rules, the levels check and the unrecorded run miss; every miss but the
-record stands in `signoff/pending` with its figure and cause. The net naming
-fault behind the loops is fixed in `finish.tcl`; a repair stage on the routed
-database (`flow/eco.tcl`, `make top-eco`) is written for the setup, slew and port-buffer misses and was in
-its first run (run 14) at this landing, not yet through detailed routing.
+rules, the levels check and the unrecorded run miss; every miss
+stands in `signoff/pending` with its figure and cause. The net naming
+fault behind the loops is fixed in `finish.tcl`. Slew repair with `scan_en`
+free and long wires split at 100 um now runs in the routing stage ahead of
+the global route (`route.tcl`); a repair stage on the routed database
+(`flow/eco.tcl`, `make top-eco`) repairs setup and hold. Two tries at port
+buffers failed: in the repair stage (run 14) the detailed router stopped on
+a port without an access point (DRT-1231), and ahead of the global route
+(run 15) a buffer on every port left 18 overflows; port buffers stay open.
+Run 16 repeats run 13 from its clock tree with the new routing stage; its
+global route converged with no overflow, and it was in its repair at global-route
+parasitics at this landing, before detailed routing.
 Records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
@@ -76,7 +83,7 @@ and RTL comparison), the netlist loops (fixed in `finish.tcl`, not yet in a
 judged layout), IR drop, and, by the project's flat timing across both
 levels, core-clock skew (199.3 ps at SS against 100) and hold at FF
 (-10.2 ps on paths from slice outputs to top registers, which the slice's
-timing view does not show); the repair stage on the routed top (run 14);
+timing view does not show); port buffers; the top's run with the new routing and repair stages (run 16);
 and the late-change ECO. Weakness found: the project's scan shift check
 passed run 13's netlist, in which each scan_out port also had the chain's
 last net as a second driver; it does not look for a port with two drivers.
@@ -96,7 +103,7 @@ Debian package `rumur`.
 |---|---|
 | `make ci` | The test command (15 minutes for a clean clone here, on commit b905bee): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
 | `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
-| `make top-synth ... top-route top-eco top-finish` | The same for the top (`build/lusk_tdu/`); `top-eco` repairs timing, slew and port buffers on the routed database |
+| `make top-synth ... top-route top-eco top-finish` | The same for the top (`build/lusk_tdu/`); `top-eco` repairs setup and hold on the routed database |
 | `make model` | Both protocol models (outside CI) |
 | `make checks` | The project's own checks of what sign-off does not judge (`DESIGN=` the level) |
 | `make signoff` | Both levels from RTL to GDS, the slice first, each judged by `signoff run` and `make checks` |
