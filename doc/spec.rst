@@ -485,7 +485,13 @@ the top crosses a slice only from north to south. East-west traffic runs in A2
 and in the channels. The global router gave its top layer no path over a
 hardened block, and sent every crossing net round by the die's edges, so at
 the top it is given M8 as well, with no capacity, and the detailed router is
-held to M2 to M7. Table 13 gives the routing pitches, taken from the kit's
+held to M2 to M7. Before its global route the top repairs slew with
+``scan_en`` free, since the functional constraints hold it constant and the
+repair would otherwise leave the scan nets alone, and splits wires longer
+than 100 um (in run 13 the APB outputs ran up to 500 um from their last
+buffer). After
+detailed routing a repair stage fixes setup and hold on the extracted
+database, moving only new and resized cells. Table 13 gives the routing pitches, taken from the kit's
 technology LEF and its track definitions. M2 has seven tracks per 0.270 um row
 rather than the LEF's nominal 45 nm pitch.
 
@@ -563,7 +569,8 @@ row R7).
 4.5 Power grid
 --------------
 
-A slice has M1 rails and M5 and M6 straps, with its supply pins on M6. The
+A slice has M1 rails, M5 straps at a 2.16 um pitch and M6 straps at
+4.32 um, with its supply pins on M6. The
 top's own rows have M1 and M2 rails, tied upwards through M5 and M6 straps at a
 5.4 um pitch. The top adds M7 straps over the whole L, including the slices,
 with one VDD and one VSS strap every 10.8 um, and an M8 and M9 mesh at the same
