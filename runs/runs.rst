@@ -124,3 +124,30 @@ column.
      - 0
      - 4,909
      - `top_r13_route.rst`
+   * - lusk_tdu
+     - repair on the routed top (DRT-1231)
+     - +10.8 (extracted and est.)
+     - 0
+     - +10.1 (extracted and est.)
+     - n/a
+     - 25,022 after the first pass
+     - n/a
+     - `top_r13_route.rst` (run 14)
+   * - lusk_tdu
+     - global route (overflow)
+     - n/a
+     - n/a
+     - n/a
+     - 18
+     - n/a
+     - n/a
+     - `top_r13_route.rst` (run 15)
+   * - lusk_tdu
+     - global route, repaired
+     - +8.1 (GR est.)
+     - 0
+     - +2.6 (GR est.)
+     - 0
+     - n/a
+     - 5,018
+     - `top_r13_route.rst` (run 16)

@@ -155,8 +155,13 @@ against run 13's 894. The port buffers were taken out again.
 
 Run 16 repeats run 15 without port buffers: 402 slew buffers in 252 nets,
 31 cells resized, and a global route with no overflow in 2.7 minutes
-(915 mm of wire). It was in its repair at global-route parasitics when
-this record was written, before detailed routing.
+(915 mm of wire). After the repair at global-route parasitics its stage
+report read setup +8.1 ps, hold +25.1 ps at SS and +2.6 ps at FF, 36,087
+cells (5,018.2 um2), and 52 slew misses of up to 279 ps, on data nets
+inside the top's logic and at 12 output ports (nine APB outputs, up to
+204 ps, and three engine outputs); run 13's report
+at the same point read 1.63 ns at worst. Run 16 was in detailed routing
+when this record was written.
 
 .. image:: lusk_tdu_r13.png
    :width: 80%

@@ -39,8 +39,10 @@ buffers failed: in the repair stage (run 14) the detailed router stopped on
 a port without an access point (DRT-1231), and ahead of the global route
 (run 15) a buffer on every port left 18 overflows; port buffers stay open.
 Run 16 repeats run 13 from its clock tree with the new routing stage; its
-global route converged with no overflow, and it was in its repair at global-route
-parasitics at this landing, before detailed routing.
+global route converged with no overflow; after its repair at global-route
+parasitics it read setup +8.1 ps, hold +25.1 ps (SS) and +2.6 ps (FF), and 52
+slew misses of up to 279 ps (run 13 there: 1.63 ns at worst). It was in
+detailed routing at this landing.
 Records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
