@@ -103,7 +103,7 @@ Debian package `rumur`.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (15 minutes for a clean clone here, on commit b905bee): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | The test command (19 minutes for a clean clone here on commit 0b5bee2, beside a 12-thread routing run): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
 | `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
 | `make top-synth ... top-route top-eco top-finish` | The same for the top (`build/lusk_tdu/`); `top-eco` repairs setup and hold on the routed database |
 | `make model` | Both protocol models (outside CI) |
