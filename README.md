@@ -85,7 +85,7 @@ and RTL comparison), the netlist loops (fixed in `finish.tcl`, not yet in a
 judged layout), IR drop, and, by the project's flat timing across both
 levels, core-clock skew (199.3 ps at SS against 100) and hold at FF
 (-10.2 ps on paths from slice outputs to top registers, which the slice's
-timing view does not show); port buffers; the top's run with the new routing and repair stages (run 16);
+timing view does not show); the top's run with the new routing and repair stages (run 16);
 and the late-change ECO. Weakness found: the project's scan shift check
 passed run 13's netlist, in which each scan_out port also had the chain's
 last net as a second driver; it does not look for a port with two drivers.
