@@ -159,7 +159,7 @@ $(OUT)/5_cts.odb: $(STAMPS)/cts.hash
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 
 $(STAMPS)/route.hash: $(OUT)/5_cts.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/route.tcl)
+	$(call stamp,$< $(COMMON_INPUTS) flow/route.tcl $(LEVEL_INPUTS))
 $(OUT)/6_route.odb: $(STAMPS)/route.hash
 	$(call run,6_route,$(OPENROAD) flow/route.tcl)
 
@@ -220,3 +220,4 @@ ci-place:
 
 -include flow/project.mk
 -include flow/checks.mk
+-include flow/eco.mk

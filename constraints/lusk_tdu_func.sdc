@@ -53,17 +53,18 @@ set_output_delay {*}$outside -min 0   $engine_refs
 set_output_delay {*}$outside -max 550 $engine_ready
 set_output_delay {*}$outside -min 0   $engine_ready
 
-# Scan chains 0 to 16. Each scan port is gated with scan_en beside its
-# pin, so these ports carry only constants in this mode.
+# Scan chains 0 to 16. The tester holds the scan ports static in this
+# mode, and the chains' port paths run up to 600 um from the south edge, so
+# each side keeps 100 ps outside the block.
 set core_scan_in  [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain <= 16} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$outside -max 500 $core_scan_in
+set_input_delay  {*}$outside -max 100 $core_scan_in
 set_input_delay  {*}$outside -min 0   $core_scan_in
-set_output_delay {*}$outside -max 550 $core_scan_out
+set_output_delay {*}$outside -max 100 $core_scan_out
 set_output_delay {*}$outside -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------
@@ -80,9 +81,9 @@ set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0    $apb_outputs
 
 # Chain 17 holds the APB flip-flops
-set_input_delay  {*}$outside -max 500 [get_ports {scan_in[17]}]
+set_input_delay  {*}$outside -max 100 [get_ports {scan_in[17]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[17]}]
-set_output_delay {*}$outside -max 550 [get_ports {scan_out[17]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[17]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[17]}]
 
 # ----------------------------------------------------------------------

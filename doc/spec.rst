@@ -383,11 +383,16 @@ A slice's flip-flops are split evenly over its two chains. Chain lengths come
 from the scan insertion of each level, and the scan shift simulation runs every
 chain end to end.
 
-The chains start and end at the south edge and reach the far end of the L,
-so their port paths take up to 1.4 ns. Each top-level scan port is therefore
-gated with ``scan_en`` by an AND gate beside its pin. In ``func`` the ports
-are constant and need no timing exception, and in ``shift`` they are timed at
-the shift mode's 4 ns budgets.
+The chains start and end at the south edge and reach the far end of the L.
+Their port paths are timed in both modes. In ``func`` the tester holds the
+scan ports static and the plan gives them no budget, so each side keeps
+100 ps outside the block. In ``shift`` they are timed at the shift mode's 4 ns
+budgets. The flow buffers the long wires like any other net. Run 13 gated each top-level scan port with
+``scan_en`` by an AND gate beside its pin, which the RTL does not have, so its
+netlist no longer matched the frozen RTL (the sign-off's equivalence and RTL
+comparison both differed at the 16 slice scan inputs). The gates were removed
+from the flow rather than added to the RTL, because the RTL is frozen and the
+scan port paths fit in the budgets once repeated.
 
 4. Floorplan
 ============
@@ -476,6 +481,17 @@ edge are on M5 and pins on a vertical edge on M4.
    ``eng4_*`` to ``eng7_*``             west edge, centred on slot A2
    ``apb_*``, ``pclk``, ``presetn``     north end of the west edge
    ===================================  ==========================================
+
+The APB registers stay at the west end of A2, some 500 um from their pins.
+The APB ports have 4 ns budgets on each side, while the paths between the APB
+registers and the core logic cross clocks and are bounded at one core cycle
+(section 3.2), so the registers belong with the core and the pin wires take
+the distance. Those wires run north over A3 to A5 on M7, where no cell can
+stand, so their repeaters are placed in the 4.32 um strip along the west edge
+and in the channel mouths beside it, at most 100 um apart. Every port that
+meets logic has a buffer beside its pin, placed before global placement and
+legalized with the rest, so that each APB output is driven by a buffer next
+to its pin rather than by the last repeater.
 
 4.4 Routing and channels
 ------------------------
@@ -611,9 +627,19 @@ free-list links, record queues) about 30 ps after the ungated registers. After
 the tree is built, every leaf net whose registers arrive more than 12 ps before
 the mean of all registers gets a copy of its driver in front of its sinks,
 for up to three rounds. The SRAM clock pins join the ungated tree at the
-registers' arrival. At the top, after the tree is built, each slice clock pin
-that is early gets buffers until the slice's mean register arrival, taken from
-its timing view, lies within 12 ps of the top registers' mean.
+registers' arrival.
+
+At the top, run 13's registers mostly arrived within 36 ps of each other, but
+a few leaves came 50 to 170 ps late. The tree builder had placed their drivers
+far away, and the repair of long clock wires then strung up to six repeaters
+on those nets after the tree was balanced. After the tree is built, a leaf
+whose registers arrive more than 20 ps after the mean of the core clock's
+registers is moved onto an ungated tree net within 60 um whose arrival suits
+it, and the repeaters left driving nothing are removed. A leaf more than 12 ps
+early gets a buffer in front of its registers. Each slice clock pin then gets
+buffers until the slice's mean register arrival, taken from its timing view,
+lies within 8 ps of the mean of the core clock's registers. Run 13 took that
+mean over the ``pclk`` registers too, which set its slices some 20 ps early.
 
 5. Sizes
 ========
@@ -622,7 +648,8 @@ its timing view, lies within 12 ps of the top registers' mean.
 ------------------------
 
 Table 17 gives the planned sizes. The top-level figure is the sum of eight
-slices and the top's own cells.
+slices and the top's own cells. The top's own figure follows its first
+synthesis (run 9), which gave 22,906 cells against a first estimate of 15,000.
 
 .. table:: Table 17. Planned sizes
 
@@ -631,23 +658,47 @@ slices and the top's own cells.
    ==================  =======  ==================================  =============
    ``tdu_slice``       24,000   4 x ``fakeram_256x64``,             3,170 um2
                                 1 x ``fakeram7_128x64``
-   ``lusk_tdu`` own    15,000   none                                none
-   All levels          207,000  40                                  25,360 um2
+   ``lusk_tdu`` own    23,000   none                                none
+   All levels          215,000  40                                  25,360 um2
    ==================  =======  ==================================  =============
 
 The macro area per slice is 4 x (16.72 x 42.0) + 16.72 x 21.6 = 3,170 um2.
 
-The top's own flip-flops come to about 4,000 by the same count. Half of them
-are the crossbar's output queues (8 ports x 8 entries x 31 bits), and the rest
-are the crossbar's input, select and port registers, the link buffers, the
-scheduler's per-slice counts and the APB registers. With the queue and select
-multiplexers around them, the top is likely to exceed its planned 15,000
-cells. Its first synthesis gives the count, and the late-change budget of
-section 8 follows it.
-Table 18 counts a slice's flip-flops from the storage that the design
+The top's own flip-flops were estimated at about 4,000 by the same count,
+half of them in the crossbar's output queues (8 ports x 8 entries x 31 bits).
+Run 9's synthesis report gives 22,906 cells, 3,010.6 um2 and 4,360
+flip-flops for the top, flat. The area leaves out the eight clock gates
+(2.1 um2 together), which that report does not price. Table 18 divides the
+top's cells by unit. It comes from a synthesis of the same RTL with the
+flow's synthesis settings in which each instance of ``lusk_tdu`` keeps a
+module of its own (``scripts/unit_cell_counts.tcl`` with run 9's synthesis
+settings, which writes ``reports/unit_cells.txt``). No optimization
+crosses a unit's edge there, so its total is 246 cells above the flat
+netlist's, with the same flip-flops. The crossbar holds 72% of the cells.
+The late-change budget of section 8 follows the planned 23,000.
+
+.. table:: Table 18. Top cells by unit, synthesized with kept units
+
+   ======================  ========================  =======  ========  ==========
+   Unit                    Instance                  Cells    Area      Flip-flops
+                                                              (um2)
+   ======================  ========================  =======  ========  ==========
+   ``tdu_xbar``            ``u_xbar``                16,569   2,136.7   3,096
+   ``tdu_scheduler``       ``u_scheduler``           3,929    534.3     727
+   ``tdu_link_rx``         ``u_link_rx0``            878      118.3     180
+   ``tdu_link_rx``         ``u_link_rx1``            878      118.3     180
+   ``tdu_apb_regs``        ``u_apb_regs``            866      120.9     165
+   ``tdu_reset_sync``      ``u_core_reset``,         10       1.8       4
+                           ``u_apb_reset``
+   ``lusk_tdu`` own logic                            22       3.1       8
+   Total                                             23,152   3,033.4   4,360
+   Flat, run 9                                       22,906   3,010.6   4,360
+   ======================  ========================  =======  ========  ==========
+
+Table 19 counts a slice's flip-flops from the storage that the design
 names, at ``PREFETCH_DEPTH`` = 8.
 
-.. table:: Table 18. Slice flip-flop estimate
+.. table:: Table 19. Slice flip-flop estimate
 
    ===========================  ===========  ==========================================
    Group                        Flip-flops   Basis
@@ -679,12 +730,12 @@ workload and random runs at the chosen depth give the figures.
 Utilization is the area of standard cells and macros over the core area, as
 the flow's area report gives it. The slice floorplan script sizes the core
 from the synthesized area at 54%, in the slot's 190:70 shape, and adds a
-2.16 um margin on every side. Table 19 estimates the result with the scan
+2.16 um margin on every side. Table 20 estimates the result with the scan
 flip-flop ``SDFHx1_ASAP7_75t_R`` (0.365 um2) and an average of 0.10 um2 for
 the other cells. These are estimates until the slice's first synthesis gives
 its area.
 
-.. table:: Table 19. Slice size estimate
+.. table:: Table 20. Slice size estimate
 
    ===================================  ======================
    Item                                 Value
@@ -707,10 +758,10 @@ The rest of the core holds the standard cells.
 6.1 First-reference path
 ------------------------
 
-Table 20 gives the first-reference path, from a request at an engine port to
+Table 21 gives the first-reference path, from a request at an engine port to
 its first reference at the same port, with no contention.
 
-.. table:: Table 20. First-reference path
+.. table:: Table 21. First-reference path
 
    =======  ===============================================
    Cycle    Register
@@ -742,10 +793,10 @@ registered a cycle ahead to keep it out of that loop.
 6.2 Path budgets
 ----------------
 
-Table 21 gives the budget of each class of path at SS in ``func``. The clock
+Table 22 gives the budget of each class of path at SS in ``func``. The clock
 period is 1,111 ps and the setup uncertainty 30 ps.
 
-.. table:: Table 21. Path budgets
+.. table:: Table 22. Path budgets
 
    ===============================  ==================  ======================
    Path                             Fixed part          Left for logic and wire
@@ -785,9 +836,9 @@ the share.
 
 The SRAM power is added to the power that the workload run's activity gives,
 at the specification's fixed figures, because the macro views carry no usable
-power model. Table 22 gives them.
+power model. Table 23 gives them.
 
-.. table:: Table 22. SRAM power
+.. table:: Table 23. SRAM power
 
    =====================  ==========  ============  ===============
    Macro                  Per macro   Per slice     All 8 slices
@@ -807,14 +858,14 @@ After netlist freeze the hold uncertainty rises to 10 ps and the data-net
 transition limit falls to 110 ps. Both revisions are delivered. The change is
 an ECO on the routed slice and top. Floorplan, pins, macros and the clock tree
 stay frozen, and the result is proved equivalent to the frozen RTL and signed
-off at the same setup target. Table 23 gives its budget.
+off at the same setup target. Table 24 gives its budget.
 
-.. table:: Table 23. Late-change budget
+.. table:: Table 24. Late-change budget
 
    ============================  =================  =================
    Limit                         ``tdu_slice``      ``lusk_tdu``
    ============================  =================  =================
-   Instances added, resized or   3%, 720 at 24,000  3%, 450 at 15,000
+   Instances added, resized or   3%, 720 at 24,000  3%, 690 at 23,000
    moved                         cells              cells
    Hold-buffer area              under 10% of       under 10% of
                                  cell area          cell area
@@ -839,10 +890,10 @@ bounds the ECO's slew work.
 -------------------
 
 Two Murphi models, run by ``make model`` outside CI, were written before the
-RTL of the units they cover. Table 24 lists them. Each has broken variants
+RTL of the units they cover. Table 25 lists them. Each has broken variants
 that the checker must refute, which shows that its properties can fail.
 
-.. table:: Table 24. Protocol models
+.. table:: Table 25. Protocol models
 
    ======================  ===========================================  ===================================
    Model                   Scope and checks                             Broken variants
@@ -876,9 +927,9 @@ cycle, and scripted record streams whose arrival times are free.
 
 The self-checking testbench ``lusk_tdu_tb`` drives both binner links, eight
 engine models and the APB port, and compares every reference and register
-read with the reference model ``tdu_ref_model``. Table 25 lists its runs.
+read with the reference model ``tdu_ref_model``. Table 26 lists its runs.
 
-.. table:: Table 25. Bench runs
+.. table:: Table 26. Bench runs
 
    =====================  ==========================================================
    Run                    Content

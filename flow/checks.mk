@@ -99,7 +99,8 @@ check-scan-shift:
 	  $(addprefix --netlist ,$(CHECK_NETLISTS_$(DESIGN))) $(addprefix --report ,$(CHECK_REPORTS_$(DESIGN))) \
 	  --out $(CHECK_OUT)/scan | tee $(CHECK_OUT)/scan_shift.log
 
-# The middle flop of chain 0 loses its scan input.
+# The middle flop of chain 0 loses its scan input. In a small netlist, a
+# scan_out port and a data net each have two drivers.
 check-scan-shift-bad:
 	@mkdir -p $(CHECK_OUT)/bad
 	$(PYTHON) tests/cases/scan_cut_link.py $(SLICE_NETLIST) build/tdu_slice/reports/scan_chains.txt \
@@ -108,6 +109,12 @@ check-scan-shift-bad:
 	  --report tdu_slice=build/tdu_slice/reports/scan_chains.txt --out $(CHECK_OUT)/bad/scan \
 	  > $(CHECK_OUT)/bad/scan_shift.log
 	$(call expect_failure,$@,$(CHECK_OUT)/bad/scan_shift.log,shift/0)
+	-$(PYTHON) scripts/check_scan_shift.py --top scan_two_drivers --chains 2 --netlist tests/cases/scan_two_drivers.v \
+	  --out $(CHECK_OUT)/bad/two_drivers > $(CHECK_OUT)/bad/scan_two_drivers.log
+	$(call expect_failure,$@,$(CHECK_OUT)/bad/scan_two_drivers.log,drivers/scan_two_drivers trace/0)
+	@grep -qF "port scan_out[0] (" $(CHECK_OUT)/bad/scan_two_drivers.log && \
+	  grep -qF "net chain1_data (" $(CHECK_OUT)/bad/scan_two_drivers.log || \
+	  { echo "$@: the doubly driven port and net are not both named"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Targets of the specification that sign-off does not measure

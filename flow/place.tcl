@@ -13,6 +13,12 @@ open_stage $out/3_pdn.odb
 repair_tie_fanout -separation 0 [get_lib_pins $tie_low/L]
 repair_tie_fanout -separation 0 [get_lib_pins $tie_high/H]
 
+# A level's port buffers, placed with the rest
+set port_buffers [expr {[info exists ::env(PORT_BUFFERS)] ? $::env(PORT_BUFFERS) : ""}]
+if {$port_buffers ne ""} {
+  source $port_buffers
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
@@ -25,6 +31,10 @@ if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH) ne ""} {
   source $::env(SCAN_STITCH)
 } else {
   source flow/scan_stitch.tcl
+}
+if {$port_buffers ne ""} {
+  set ::port_buffers_to_pins 1
+  source $port_buffers
 }
 
 # ----------------------------------------------------------------------

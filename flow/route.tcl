@@ -22,8 +22,13 @@ set top    $::env(MAX_ROUTING_LAYER)
 # wires are split at 100 um (150 um left 246 ps at the APB outputs on a
 # probe of run 13). A buffer on every port as well (run 15, 382 buffers)
 # left the global route 18 overflows at the foot of the column gap, over
-# the slices' edges, so ports keep their drivers.
+# the slices' edges. Ports get their buffers before global placement
+# instead (top_port_buffers.tcl), and any port that repair has left
+# meeting logic gets one here.
 if {$blocks ne ""} {
+  if {[info exists ::env(PORT_BUFFERS)] && $::env(PORT_BUFFERS) ne ""} {
+    source $::env(PORT_BUFFERS)
+  }
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 100
@@ -31,6 +36,73 @@ if {$blocks ne ""} {
   keep_sites_for_hold
   detailed_placement
   check_placement -verbose
+}
+
+# ----------------------------------------------------------------------
+# V1 rules beyond the technology LEF, at the slice
+# ----------------------------------------------------------------------
+
+# The kit's deck asks 30 nm between V1 cuts that lack a 5 nm M2 end-cap,
+# where the router knows an 18 nm cut spacing only. The slice's grid joins
+# its M1 rails straight to M5, and each rail via's M2 ends exactly 5 nm
+# past its outer cuts, which the deck does not count as an end-cap: run r4
+# left 62 pin vias and 39 scan flop SE cuts 27 nm from such cuts. A 9 nm
+# end-cap on every rail via brings those pairs under the 27 nm rule of a
+# cut beside a capped one. The top's M2 rails already cap its rail vias.
+if {$blocks eq ""} {
+  set tech  [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set m2 [$tech findLayer M2]
+  set end_cap 9
+  set pads {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
+        set via [$sbox getBlockVia]
+        if {[[$via getBottomLayer] getName] ne "M1"} continue
+        lassign [$sbox getViaXY] x y
+        set cut_left {}
+        set cut_right {}
+        foreach box [$via getBoxes] {
+          switch [[$box getTechLayer] getName] {
+            V1 {
+              lappend cut_left [$box xMin]
+              lappend cut_right [$box xMax]
+            }
+            M2 {
+              set pad_bottom [$box yMin]
+              set pad_top [$box yMax]
+            }
+          }
+        }
+        lappend pads [list $swire $m2 \
+          [expr {$x + [tcl::mathfunc::min {*}$cut_left] - $end_cap}] [expr {$y + $pad_bottom}] \
+          [expr {$x + [tcl::mathfunc::max {*}$cut_right] + $end_cap}] [expr {$y + $pad_top}] \
+          [$sbox getWireShapeType]]
+      }
+    }
+  }
+  foreach pad $pads {
+    odb::dbSBox_create {*}$pad
+  }
+  puts "route: M2 end-caps on [llength $pads] rail vias"
+
+  # The router also takes the grid's single-cut V1 via, which has no M1 of
+  # its own, as a pin via, and run r4 placed it 1 nm from the end of 44
+  # clock gate enable pins against the deck's 2 nm. The rule below gives
+  # the router that enclosure; it skips an enclosure rule without a cut
+  # class.
+  set v1 [$tech findLayer V1]
+  set square_cut [odb::dbTechLayerCutClassRule_create $v1 V1_SQUARE]
+  $square_cut setWidth 18
+  set enclosure [odb::dbTechLayerCutEnclosureRule_create $v1]
+  $enclosure setCutClass $square_cut
+  $enclosure setCutClassValid 1
+  $enclosure setType DEFAULT
+  $enclosure setBelow 1
+  $enclosure setFirstOverhang 0
+  $enclosure setSecondOverhang 2
 }
 
 # ----------------------------------------------------------------------

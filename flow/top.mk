@@ -15,10 +15,16 @@ SCAN_EXCLUDE_lusk_tdu := *_sync.stage1_reg *.*_sync_reg
 # Registers of equal function that keep flops of their own (flow/synth.tcl)
 KEEP_REGS_lusk_tdu    := $(foreach s,0 1 2 3 4 5 6 7,g_slice_reset[$(s)].rst_q) \
   u_scheduler.ready_q u_link_rx0.ready_q u_link_rx1.ready_q
-LEVEL_INPUTS_lusk_tdu := flow/top_place_hook.tcl flow/top_scan_stitch.tcl flow/top_cts_hook.tcl
+LEVEL_INPUTS_lusk_tdu := flow/top_place_hook.tcl flow/top_scan_stitch.tcl flow/top_cts_hook.tcl \
+  flow/top_port_buffers.tcl
 
 TOP_OUT   := build/lusk_tdu
 TOP_THREADS ?= 8
+
+# Run 13 read hold -10.2 ps at FF in flat timing on slice outputs into top
+# registers, which the slice's view showed as met, and the late change adds
+# 5 ps of hold uncertainty. The top repairs hold with 20 ps of margin.
+TOP_HOLD_MARGIN ?= 20
 TOP_VIEWS := $(BLOCK_VIEWS_lusk_tdu)
 SLICE_OUT := build/tdu_slice
 
@@ -26,8 +32,9 @@ SLICE_OUT := build/tdu_slice
 # stitched by clock, its edge registers are released after global
 # placement, and its slices' clock pins are delayed after the tree.
 TOP_MAKE = SCAN_STITCH=flow/top_scan_stitch.tcl PLACE_HOOK=flow/top_place_hook.tcl \
-  CTS_HOOK=flow/top_cts_hook.tcl \
-  $(MAKE) --no-print-directory DESIGN=lusk_tdu NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7
+  CTS_HOOK=flow/top_cts_hook.tcl PORT_BUFFERS=flow/top_port_buffers.tcl \
+  $(MAKE) --no-print-directory DESIGN=lusk_tdu NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7 \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 .PHONY: top-views top-synth top-floorplan top-pdn top-place-global top-place top-cts \
         top-route top-eco top-finish top-congestion top-image top-ir

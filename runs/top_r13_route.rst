@@ -119,11 +119,146 @@ run-r3 netlist and parasitics:
   views, reads as met; 32 drivers without parasitics, the scan port gates'
   nets of the naming fault.
 
+Cells added after synthesis
+===========================
+
+The top synthesized to 22,906 cells and run 13's final netlist holds 35,486,
+so 12,580 cells came in between, most of them at placement rather than at
+routing. They were counted by name. Each checkpoint of ``build/lusk_tdu_r9``
+from ``2_floorplan.odb`` to ``7_final.odb`` was listed instance by instance
+with its master. A cell whose name is in ``1_synth.v`` counts as synthesized,
+and the others are grouped by the prefix that the tool or the flow's script
+gave them. The eight slices are left out. Each stage's column is the
+difference between its checkpoint and the one before. Table 3 gives the
+result. End caps, taps and fill are not in the netlist's count and are shown
+below the total.
+
+.. list-table:: Table 3. Run 13's cells added after synthesis, by name
+   :header-rows: 1
+
+   * - Kind
+     - Name prefix
+     - Placement
+     - Clock tree
+     - Routing
+     - Final netlist
+   * - Long-wire repeaters
+     - ``wire``
+     - 4,964
+     - 65
+     - 987
+     - 6,016
+   * - Buffers kept from timing-driven global placement
+     - ``place``
+     - 5,325
+     - 0
+     - 0
+     - 5,325
+   * - Slew, capacitance and fanout repair
+     - ``load_slew``, ``max_length``
+     - 527
+     - 11
+     - 249
+     - 787
+   * - Hold buffers
+     - ``hold``
+     - 0
+     - 734
+     - 122
+     - 856
+   * - Setup repair buffer
+     - ``rebuffer``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - Clock tree buffers
+     - ``clkbuf``, ``delaybuf``
+     - 0
+     - 794
+     - 0
+     - 794
+   * - Clock tree dummy loads
+     - ``clkload``
+     - 0
+     - 534
+     - 0
+     - 534
+   * - Slice clock pin delays
+     - ``u_slice*_clock_delay``
+     - 0
+     - 4
+     - 0
+     - 4
+   * - ``scan_en`` buffer tree
+     - ``scan_en_root``, ``_branch``, ``_trunk``, ``_leaf``
+     - 293
+     - 0
+     - 0
+     - 293
+   * - Scan port gates
+     - ``scan_in_gate``, ``scan_out_gate``
+     - 36
+     - 0
+     - 0
+     - 36
+   * - Tie cells, one per constant pin
+     - named after the load
+     - 48
+     - 0
+     - 0
+     - 48
+   * - Synthesis buffers and tie cells removed
+     - ``_N_``
+     - -2,114
+     - 0
+     - 0
+     - -2,114
+   * - Total
+     -
+     - 9,079
+     - 2,143
+     - 1,358
+     - 12,580
+   * - End caps and taps, placed at the floorplan, not counted
+     - ``PHY_EDGE_ROW``, ``TAP``
+     -
+     -
+     -
+     - 8,826
+   * - Fill and decap fill, placed at the finish, not counted
+     - ``FILLER``
+     -
+     -
+     -
+     - 141,052
+
+The ``place`` buffers are numbered below the ``scan_en`` tree, which the
+placement script builds after global placement, so they come from the two
+timing-driven rounds of global placement, whose repair is kept. The 76
+repeaters of the clock-tree stage (``wire``, ``load_slew`` and
+``max_length``) are those that the repair of long clock nets reported
+(RSZ-0048, 32 and 44 buffers). Of the 2,114 removed cells, 2,112 are the
+buffers of synthesis (``BUFx2`` to ``BUFx5``). The routing stage's hold repair reported ``Inserted 6 hold
+buffers`` (RSZ-0032), yet 122 new ``hold`` cells lie between the clock-tree
+and routing checkpoints, numbered after every other buffer of that stage. The
+log gives no reason for the difference. Of the 20,792 synthesized cells that
+remain, 4,350 flip-flops were swapped for scan flip-flops and 800 other cells
+were resized or moved to another threshold voltage, as a comparison of
+masters between ``1_synth.v`` and ``final.v`` shows.
+
 Changes made after run 13
 =========================
 
 - ``finish.tcl`` renames a net that keeps a port's name after the port has
   moved to another net, before the database and netlist are written.
+- The scan shift check counts the drivers of every net and port of each
+  level. Run again on run 13's netlist with the same slice netlist, it fails
+  at the 16 ``scan_out`` ports of slice chains (``drivers/lusk_tdu`` and
+  ``trace/0`` to ``trace/15``), each driven by the chain's last buffer (or
+  for chain 9 the slice's pin) and by the assignment from its port gate,
+  while all 18 chains still shift without a wrong bit. On slice run 4's
+  routed netlist it passes.
 - A repair stage on the routed database of a level with blocks
   (``flow/eco.tcl``, ``make top-eco``), between routing and fill: the
   extracted parasitics are read, setup is repaired with a 10 ps margin and

@@ -43,10 +43,14 @@ def net_list(text):
     return TOKEN.findall(text)
 
 
+CONSTANT = re.compile(r"\d+'[bhd]")
+
+
 class Module:
     def __init__(self, name):
         self.name = name
         self.ports = []          # (direction, name, width)
+        self.bits = {}           # port name: its nets
         self.instances = []      # (master, name, {pin: [nets]})
         self.assigns = []        # (left, right)
 
@@ -68,9 +72,16 @@ def read_netlist(path):
                 size = abs(int(width.group(1)) - int(width.group(2))) + 1 if width else 1
                 for name in re.sub(r"\[\d+:\d+\]", "", " ".join(words[1:])).replace("reg", "").split(","):
                     module.ports.append((words[0], name.strip(), size))
+                    if width:
+                        low, high = sorted((int(width.group(1)), int(width.group(2))))
+                        module.bits[name.strip()] = [f"{name.strip()}[{bit}]" for bit in range(low, high + 1)]
+                    else:
+                        module.bits[name.strip()] = [name.strip()]
             elif words[0] == "assign":
                 left, right = statement[len("assign"):].split("=")
-                module.assigns.append((net_list(left)[0], net_list(right)[0]))
+                lefts, rights = net_list(left), net_list(right)
+                for bit, net in enumerate(lefts):
+                    module.assigns.append((net, rights[bit] if len(rights) == len(lefts) else rights[0]))
             elif words[0] in ("wire", "reg", "supply0", "supply1"):
                 continue
             else:
@@ -83,6 +94,65 @@ def read_netlist(path):
                 module.instances.append((head.group(1), head.group(2), pins))
         modules[module.name] = module
     return modules
+
+
+# ----------------------------------------------------------------------
+# Drivers
+# ----------------------------------------------------------------------
+
+def output_pins(paths):
+    """Output pins of each model in Verilog files."""
+    outputs = {}
+    for path in paths:
+        text = re.sub(r"//[^\n]*", "", open(path).read())
+        for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(;](.*?)\bendmodule", text, re.S):
+            names = outputs.setdefault(match.group(1), set())
+            for declaration in re.finditer(r"\boutput\s+(?:reg\s+|wire\s+|logic\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+)",
+                                           match.group(2)):
+                names.update(name.strip() for name in declaration.group(1).split(",") if name.strip())
+    return outputs
+
+
+def drivers_of(module, outputs):
+    """Every driver of each net: input ports, cell and block outputs, assigns."""
+    drivers = {}
+    for direction, name, _ in module.ports:
+        if direction in ("input", "inout"):
+            for net in module.bits[name]:
+                drivers.setdefault(net, []).append(f"input port {name}")
+    for master, name, pins in module.instances:
+        for pin in sorted(outputs.get(master, ())):
+            for net in pins.get(pin, []):
+                if not CONSTANT.match(net):
+                    drivers.setdefault(net, []).append(f"{name}/{pin}")
+    for left, right in module.assigns:
+        drivers.setdefault(left, []).append(f"assign from {right}")
+    return drivers
+
+
+def driver_faults(module, drivers):
+    """Nets with more than one driver, output ports first."""
+    port_nets = {net for direction, name, _ in module.ports if direction == "output" for net in module.bits[name]}
+    faults = [net for net, found in drivers.items() if len(found) > 1]
+    return sorted(faults, key=lambda net: (net not in port_nets, net)), port_nets
+
+
+def report_drivers(module, drivers):
+    faults, port_nets = driver_faults(module, drivers)
+    ports = sum(1 for net in faults if net in port_nets)
+    text = f"{len(faults)} of {len(drivers)} driven nets with more than one driver, {ports} of them output ports"
+    shown = [f"{'port ' if net in port_nets else 'net '}{net} ({', '.join(drivers[net])})" for net in faults[:8]]
+    if shown:
+        text += ": " + "; ".join(shown) + (f"; {len(faults) - 8} more" if len(faults) > 8 else "")
+    return item(not faults, f"drivers/{module.name}", text)
+
+
+def end_drivers(drivers, index):
+    """Fault text when a chain's scan_out bit has other than one driver."""
+    found = drivers.get(f"scan_out[{index}]", [])
+    if len(found) == 1:
+        return None
+    return f"scan_out[{index}] has {len(found)} drivers" + (f" ({', '.join(found)})" if found else "")
 
 
 # ----------------------------------------------------------------------
@@ -351,8 +421,27 @@ def main():
         stop(f"no module {args.top} in {args.netlist}")
     reports = dict(entry.split("=", 1) for entry in args.report)
 
-    # Chains of each hardened block below, then of the level
+    # Models: cells, SRAMs, blocks below
+    masters = {inst[0] for module in modules.values() for inst in module.instances}
+    models, defined = write_cell_models(masters, args.out)
+    missing = sorted(master for master in masters if master not in defined and master not in modules
+                     and not master.startswith("fakeram"))
+    if missing:
+        stop(f"no model for {missing[:5]}")
+    outputs = output_pins([models] + SRAM_MODELS)
+    for name, module in modules.items():
+        outputs[name] = {port[1] for port in module.ports if port[0] == "output"}
+
+    # One driver on every net and port of each level. A scan_out port
+    # with a second driver still shifts in simulation while scan_en holds
+    # its port gate open, so the drivers are counted from the netlist.
     failures = 0
+    drivers = {}
+    for name, module in modules.items():
+        drivers[name] = drivers_of(module, outputs)
+        failures += report_drivers(module, drivers[name])
+
+    # Chains of each hardened block below, then of the level
     below = {}
     for name, module in modules.items():
         if name == args.top:
@@ -366,15 +455,19 @@ def main():
     for name, block_chains in below.items():
         for index, chain in enumerate(block_chains):
             known = report_lengths(reports.get(name)).get(index)
-            ok = chain["fault"] is None and (known is None or known == chain["length"])
+            ending = end_drivers(drivers[name], index)
+            ok = chain["fault"] is None and ending is None and (known is None or known == chain["length"])
             text = f"{chain['length']} flops in {name}, stitch report {known if known is not None else 'has no entry'}"
-            failures += item(ok, f"trace/{name}/{index}", text + (f", {chain['fault']}" if chain["fault"] else ""))
+            text += "".join(f", {fault}" for fault in (chain["fault"], ending) if fault)
+            failures += item(ok, f"trace/{name}/{index}", text)
     for index, chain in enumerate(chains):
         known = expected.get(index)
         text = f"{chain['length']} flops, {'inverting' if chain['inverted'] else 'non-inverting'}"
         text += f", stitch report {known if known is not None else 'has no entry'}"
-        ok = chain["fault"] is None and (known is None or known == chain["length"])
-        failures += item(ok, f"trace/{index}", text + (f", {chain['fault']}" if chain["fault"] else ""))
+        ending = end_drivers(drivers[args.top], index)
+        ok = chain["fault"] is None and ending is None and (known is None or known == chain["length"])
+        text += "".join(f", {fault}" for fault in (chain["fault"], ending) if fault)
+        failures += item(ok, f"trace/{index}", text)
         if chain["fault"] and known is not None:
             # Shift anyway with the reported length, to show the fault in simulation
             chain["length"] = known
@@ -387,14 +480,6 @@ def main():
     unique = len({flop for chain in chains for flop in chain["flops"]})
     failures += item(total > 0 and unique == traced == total, "trace/cover",
                      f"{unique} of {total} scan flops on the chains")
-
-    # Models: cells, SRAMs, blocks below
-    masters = {inst[0] for module in modules.values() for inst in module.instances}
-    models, defined = write_cell_models(masters, args.out)
-    missing = sorted(master for master in masters if master not in defined and master not in modules
-                     and not master.startswith("fakeram"))
-    if missing:
-        stop(f"no model for {missing[:5]}")
 
     cycles = max(chain["length"] for chain in chains) + WINDOW
     bench = os.path.join(args.out, "scan_tb.sv")
