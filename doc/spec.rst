@@ -578,7 +578,8 @@ Table 15 gives the M7 crossings.
    ==============  =====================================  =======  ===========
 
 The width is the M7 span needed at 75% of the 64 nm tracks. The top's M7
-straps, two 0.544 um straps every 10.8 um, take about 10% more. The channel usage figures of the top's first placement and its
+straps take 17.8% of the tracks over a slice (section 4.5), so about 22% more
+span is needed. The channel usage figures of the top's first placement and its
 global-route congestion report check these loads (Lusk-TDU Design Review,
 row R7).
 
@@ -586,14 +587,15 @@ row R7).
 --------------
 
 A slice has M1 rails, M5 straps at a 2.16 um pitch and M6 straps at
-4.32 um, with its supply pins on M6. The
-top's own rows have M1 and M2 rails, tied upwards through M5 and M6 straps at a
-5.4 um pitch. The top adds M7 straps over the whole L, including the slices,
-with one VDD and one VSS strap every 10.8 um, and an M8 and M9 mesh at the same
-pitch. The mesh is fed from 16 um bumps on a 36 um checkerboard, so each rail
-has a bump about every 51 um. The points where a bump meets the M9 straps of
-its net are given to sign-off as the power sources. The notch has no grid of
-the block's own.
+4.32 um, with its supply pins on M6. The top's own rows have M1 and M2 rails,
+tied upwards through M5 and M6 straps at a 5.4 um pitch. M7 straps of
+0.288 um run over the whole L, including the slices, with one VDD and one VSS
+strap every 5.4 um, and two more straps of each rail lie beside each slice's
+centre line. M8 and M9 carry no signals and hold a mesh of 1.6 um straps, one
+of each rail every 5.2 um. The mesh is fed from 16 um bumps over the slots.
+The parts of the M9 straps under a bump are the top's supply pins, which
+sign-off takes as its power sources. The notch has no grid of the block's
+own.
 
 The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
 the levels, because their drops add. Table 16 gives the shares.
@@ -608,10 +610,73 @@ the levels, because their drops add. Table 16 gives the shares.
                                        slice pins and top cells
    ==============  =======  =========  ======================================
 
-The Lusk-TDU Design Review (row N2) estimates the top's drop at about 1.8%,
-close to its share, so the bump pitch and the M8 and M9 mesh are set with care
-in the top's power-grid script. The static IR runs of the two sign-off configurations give
-the figures.
+The Lusk-TDU Design Review (row N2) estimated the top's drop at about 1.8%,
+close to its share. Sign-off, however, draws a hardened block's current at the
+middle of each of its supply pin shapes, as run 13's sign-off current file
+shows. For the slice these are the middles of its 17 M6 straps of each rail,
+which all lie on the slice's vertical centre line, so a slice's whole current
+enters the top's grid along one line 69 um long. Run 13's grid had its
+nearest M7 straps 1.0 to 1.7 um from that line, an M8 and M9 mesh at 10.8 um
+and bumps on a 36 um checkerboard that ignored the line. Its sign-off read
+20.9 mV on VDD and 21.4 mV on VSS at the line. The grid is therefore sized for
+the line. Table 17 gives the derivation, from the power of run 13's sign-off.
+
+.. table:: Table 17. Top grid derivation
+
+   ======================  ====================================  ===================================
+   Item                    Value                                 Basis
+   ======================  ====================================  ===================================
+   Slice current           53.6 mA per rail                      33.79 mW at 0.63 V
+   Top cells' current      18.8 mA per rail                      11.86 mW at 0.63 V
+   Top share               12.6 mV                               2% of 0.63 V
+   Current per pin middle  3.2 mA                                53.6 mA over 17 M6 straps
+   M7 at the centre line   two 0.288 um straps of each rail,     0.24 ohm of M6 pin to the nearer,
+                           0.18 and 0.54 um from the line        0.8 mV at 3.2 mA
+   M7 elsewhere            0.288 um, one of each rail every      no strap wider than one
+                           5.4 um                                global-route cell's tracks
+   M8 and M9               1.6 um, one of each rail every        the deck's 1 um spacing of long
+                           5.2 um                                wires, 31% of each layer per rail
+   Bumps                   16 um pads, 36 um apart at least      as in run 13
+   Bumps over a slot       two rows 18 um above and below its    one VDD and one VSS pad on the
+                           middle, columns on the centre line    line, each over 16 um of it
+                           and every 36 um from it, rails
+                           alternating as on a checkerboard
+   ======================  ====================================  ===================================
+
+This gives 90 bumps, against 122 in run 13, and every slot has a pad of each
+rail on the centre line of its slice.
+
+The flow's drop analysis was run on run 13's placement, once with run 13's
+grid and once with this grid built in its place. Each slice drew 33.79 mW and
+every top cell its power from run 13's sign-off. The slice's current was
+drawn once as sign-off draws it and once spread evenly along its M6 pins,
+every 1.08 um. Table 18 gives the worst drop of each kind of node.
+
+.. table:: Table 18. Top drop estimate on run 13's placement
+
+   ==============================  ===============  ===============
+   Node                            Run 13's grid    This grid
+   ==============================  ===============  ===============
+   Slice centre line, VDD          20.9 mV          5.2 mV
+   Slice centre line, VSS          21.4 mV          5.0 mV
+   Slice pins, spread, VDD         6.6 mV           5.9 mV
+   Slice pins, spread, VSS         7.8 mV           3.6 mV
+   Top cells, VDD                  11.7 mV          6.2 mV
+   Top cells, VSS                  11.2 mV          5.3 mV
+   South strip cells, VDD          9.4 mV           8.3 mV
+   South strip cells, VSS          19.5 mV          18.9 mV
+   ==============================  ===============  ===============
+
+On run 13's grid the analysis gives sign-off's figures at the slices to
+0.1 mV and the top cells' to 0.3 mV, except in the south strip, the rows
+below the gap between the columns (x from 180 to 232 um), where the south pins
+leave the rails without vias up for some 50 um. There it reads more than three
+times sign-off's 2.9 mV (VDD) and 5.5 mV (VSS), for a cause not yet found.
+Sign-off has not yet been run on this grid.
+
+The M7 straps take 17.8% of the M7 tracks over a slice, against 17.1% in run
+13. The four straps at the centre line leave a band of about 1.5 um without an
+M7 track, two or three global-route cells wide, over the middle of each slice.
 
 4.6 Clock tree
 --------------
@@ -647,11 +712,11 @@ mean over the ``pclk`` registers too, which set its slices some 20 ps early.
 5.1 Cells and flip-flops
 ------------------------
 
-Table 17 gives the planned sizes. The top-level figure is the sum of eight
+Table 19 gives the planned sizes. The top-level figure is the sum of eight
 slices and the top's own cells. The top's own figure follows its first
 synthesis (run 9), which gave 22,906 cells against a first estimate of 15,000.
 
-.. table:: Table 17. Planned sizes
+.. table:: Table 19. Planned sizes
 
    ==================  =======  ==================================  =============
    Level               Cells    SRAMs                               Macro area
@@ -668,7 +733,7 @@ The top's own flip-flops were estimated at about 4,000 by the same count,
 half of them in the crossbar's output queues (8 ports x 8 entries x 31 bits).
 Run 9's synthesis report gives 22,906 cells, 3,010.6 um2 and 4,360
 flip-flops for the top, flat. The area leaves out the eight clock gates
-(2.1 um2 together), which that report does not price. Table 18 divides the
+(2.1 um2 together), which that report does not price. Table 20 divides the
 top's cells by unit. It comes from a synthesis of the same RTL with the
 flow's synthesis settings in which each instance of ``lusk_tdu`` keeps a
 module of its own (``scripts/unit_cell_counts.tcl`` with run 9's synthesis
@@ -677,7 +742,7 @@ crosses a unit's edge there, so its total is 246 cells above the flat
 netlist's, with the same flip-flops. The crossbar holds 72% of the cells.
 The late-change budget of section 8 follows the planned 23,000.
 
-.. table:: Table 18. Top cells by unit, synthesized with kept units
+.. table:: Table 20. Top cells by unit, synthesized with kept units
 
    ======================  ========================  =======  ========  ==========
    Unit                    Instance                  Cells    Area      Flip-flops
@@ -695,10 +760,10 @@ The late-change budget of section 8 follows the planned 23,000.
    Flat, run 9                                       22,906   3,010.6   4,360
    ======================  ========================  =======  ========  ==========
 
-Table 19 counts a slice's flip-flops from the storage that the design
+Table 21 counts a slice's flip-flops from the storage that the design
 names, at ``PREFETCH_DEPTH`` = 8.
 
-.. table:: Table 19. Slice flip-flop estimate
+.. table:: Table 21. Slice flip-flop estimate
 
    ===========================  ===========  ==========================================
    Group                        Flip-flops   Basis
@@ -730,12 +795,12 @@ workload and random runs at the chosen depth give the figures.
 Utilization is the area of standard cells and macros over the core area, as
 the flow's area report gives it. The slice floorplan script sizes the core
 from the synthesized area at 54%, in the slot's 190:70 shape, and adds a
-2.16 um margin on every side. Table 20 estimates the result with the scan
+2.16 um margin on every side. Table 22 estimates the result with the scan
 flip-flop ``SDFHx1_ASAP7_75t_R`` (0.365 um2) and an average of 0.10 um2 for
 the other cells. These are estimates until the slice's first synthesis gives
 its area.
 
-.. table:: Table 20. Slice size estimate
+.. table:: Table 22. Slice size estimate
 
    ===================================  ======================
    Item                                 Value
@@ -758,10 +823,10 @@ The rest of the core holds the standard cells.
 6.1 First-reference path
 ------------------------
 
-Table 21 gives the first-reference path, from a request at an engine port to
+Table 23 gives the first-reference path, from a request at an engine port to
 its first reference at the same port, with no contention.
 
-.. table:: Table 21. First-reference path
+.. table:: Table 23. First-reference path
 
    =======  ===============================================
    Cycle    Register
@@ -793,10 +858,10 @@ registered a cycle ahead to keep it out of that loop.
 6.2 Path budgets
 ----------------
 
-Table 22 gives the budget of each class of path at SS in ``func``. The clock
+Table 24 gives the budget of each class of path at SS in ``func``. The clock
 period is 1,111 ps and the setup uncertainty 30 ps.
 
-.. table:: Table 22. Path budgets
+.. table:: Table 24. Path budgets
 
    ===============================  ==================  ======================
    Path                             Fixed part          Left for logic and wire
@@ -836,9 +901,9 @@ the share.
 
 The SRAM power is added to the power that the workload run's activity gives,
 at the specification's fixed figures, because the macro views carry no usable
-power model. Table 23 gives them.
+power model. Table 25 gives them.
 
-.. table:: Table 23. SRAM power
+.. table:: Table 25. SRAM power
 
    =====================  ==========  ============  ===============
    Macro                  Per macro   Per slice     All 8 slices
@@ -858,9 +923,9 @@ After netlist freeze the hold uncertainty rises to 10 ps and the data-net
 transition limit falls to 110 ps. Both revisions are delivered. The change is
 an ECO on the routed slice and top. Floorplan, pins, macros and the clock tree
 stay frozen, and the result is proved equivalent to the frozen RTL and signed
-off at the same setup target. Table 24 gives its budget.
+off at the same setup target. Table 26 gives its budget.
 
-.. table:: Table 24. Late-change budget
+.. table:: Table 26. Late-change budget
 
    ============================  =================  =================
    Limit                         ``tdu_slice``      ``lusk_tdu``
@@ -890,10 +955,10 @@ bounds the ECO's slew work.
 -------------------
 
 Two Murphi models, run by ``make model`` outside CI, were written before the
-RTL of the units they cover. Table 25 lists them. Each has broken variants
+RTL of the units they cover. Table 27 lists them. Each has broken variants
 that the checker must refute, which shows that its properties can fail.
 
-.. table:: Table 25. Protocol models
+.. table:: Table 27. Protocol models
 
    ======================  ===========================================  ===================================
    Model                   Scope and checks                             Broken variants
@@ -927,9 +992,9 @@ cycle, and scripted record streams whose arrival times are free.
 
 The self-checking testbench ``lusk_tdu_tb`` drives both binner links, eight
 engine models and the APB port, and compares every reference and register
-read with the reference model ``tdu_ref_model``. Table 26 lists its runs.
+read with the reference model ``tdu_ref_model``. Table 28 lists its runs.
 
-.. table:: Table 26. Bench runs
+.. table:: Table 28. Bench runs
 
    =====================  ==========================================================
    Run                    Content

@@ -33,9 +33,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offs
 # M7 over everything, the mesh above it. Over a slice M7 is the top's only
 # layer, and a strap wider than one global-route cell's tracks leaves that
 # column no capacity at all, so the straps are narrow and twice as many.
+# M8 and M9 carry no signals, so their straps stand as close as the deck's
+# 1 um spacing between long wires allows.
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -48,10 +50,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------
-# Each slice's M6 supply pins meet the M7 straps above them.
+# Each slice's M6 supply pins meet the M7 straps above them, which this grid
+# replaces over the slice. Sign-off draws a slice's whole current at the
+# middle of each M6 pin, on the slice's centre line, so two straps of each
+# rail stand 0.18 and 0.54 um from the line, within the usual 5.4 um pitch.
+set slice_centre [expr {[[[ord::get_db] findMaster tdu_slice] getWidth] / 2.0 / $dbu}]
 define_pdn_grid -name slices -macro -cells tdu_slice -voltage_domains CORE \
   -orient {R0 MX} -halo {0.108 0.27 0.108 0.27} -grid_over_boundary
+add_pdn_stripe -grid slices -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 \
+  -offset [expr {fmod($slice_centre + 1.35, 5.4)}]
+add_pdn_stripe -grid slices -layer M7 -width 0.288 -spacing 0.072 -pitch 0.72 \
+  -offset [expr {$slice_centre - 0.54}] -number_of_straps 2 -starts_with POWER
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
@@ -104,11 +115,17 @@ if {$bare} {
 # ----------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------
-# Pads of 16 um on a 36 um checkerboard, so each rail has a bump every
-# 51 um. A pad feeds every M9 strap of its net that runs under it; those
-# points are the sources given to sign-off and to the drop analysis.
-set bump_pitch 36.0
-set bump_size  16.0
+# Pads of 16 um, 36 um apart at least. Over each slice, and over the top's
+# own slot between two slices of a column, two rows of pads stand 18 um
+# above and below the slot's middle, in columns on the slice's centre line
+# and every 36 um from it, the rails alternating as on a checkerboard. So a
+# VDD and a VSS pad lie on each slice's centre line, where sign-off draws
+# the slice's current. A pad feeds every M9 strap of its net whose middle
+# lies under it, and those strap pieces are the top's supply pins, which
+# sign-off and the drop analysis take as sources.
+set bump_pitch  36.0
+set bump_size   16.0
+set bump_offset 18.0
 
 proc m9_straps {net_name} {
   global dbu
@@ -117,8 +134,7 @@ proc m9_straps {net_name} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      lappend straps [list $x_centre [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      lappend straps [lmap edge [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {expr {$edge / double($dbu)}}]
     }
   }
   return $straps
@@ -126,36 +142,66 @@ proc m9_straps {net_name} {
 
 set straps(VDD) [m9_straps VDD]
 set straps(VSS) [m9_straps VSS]
-set die [$block getDieArea]
-set die_width  [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Slots by column, from the slices; a gap of more than one slot between two
+# slices of a column is the top's own slot.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tdu_slice"} continue
+  set box [$inst getBBox]
+  dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMax]]
+}
+set slots {}
+foreach x_low [lsort -integer [dict keys $columns]] {
+  set previous {}
+  foreach slice [lsort -integer -index 0 [dict get $columns $x_low]] {
+    lassign $slice y_low y_high x_high
+    if {$previous ne "" && $y_low - [lindex $previous 1] > $y_high - $y_low} {
+      lappend slots [list $x_low $x_high [lindex $previous 1] $y_low]
+    }
+    lappend slots [list $x_low $x_high $y_low $y_high]
+    set previous $slice
+  }
+}
 
 set sources(VDD) {}
 set sources(VSS) {}
 set pads(VDD) {}
 set pads(VSS) {}
-set bumps 0
-for {set column 0} {($column + 0.5) * $bump_pitch <= $die_width} {incr column} {
-  for {set row 0} {($row + 0.5) * $bump_pitch <= $die_height} {incr row} {
-    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set x [expr {($column + 0.5) * $bump_pitch}]
-    set y [expr {($row + 0.5) * $bump_pitch}]
-    set points {}
-    foreach strap $straps($net) {
-      lassign $strap x_strap y_low y_high
-      if {abs($x_strap - $x) <= $bump_size / 2 && $y >= $y_low && $y <= $y_high} {
-        lappend points [list M9 [format %.3f $x_strap] [format %.3f $y]]
-        lappend pads($net) [list $x_strap [expr {max($y_low, $y - $bump_size / 2)}] \
-                                          [expr {min($y_high, $y + $bump_size / 2)}]]
+set placed {}
+foreach slot $slots {
+  lassign [lmap edge $slot {expr {$edge / double($dbu)}}] x_low x_high y_low y_high
+  set x_centre [expr {($x_low + $x_high) / 2}]
+  set y_centre [expr {($y_low + $y_high) / 2}]
+  set first [expr {-int(($x_centre - $x_low - $bump_size / 2) / $bump_pitch)}]
+  for {set column $first} {$x_centre + $column * $bump_pitch + $bump_size / 2 <= $x_high} {incr column} {
+    set x [expr {$x_centre + $column * $bump_pitch}]
+    foreach row {0 1} y [list [expr {$y_centre - $bump_offset}] [expr {$y_centre + $bump_offset}]] {
+      set net [expr {($column + $row) % 2 ? "VDD" : "VSS"}]
+      set crowded 0
+      foreach other $placed {
+        if {abs([lindex $other 0] - $x) < $bump_pitch - 0.01 && abs([lindex $other 1] - $y) < $bump_pitch - 0.01} {
+          set crowded 1
+        }
       }
+      if {$crowded} continue
+      set points {}
+      foreach strap $straps($net) {
+        lassign $strap strap_low strap_high strap_bottom strap_top
+        if {abs(($strap_low + $strap_high) / 2 - $x) <= $bump_size / 2 && $y >= $strap_bottom && $y <= $strap_top} {
+          set bottom [expr {max($strap_bottom, $y - $bump_size / 2)}]
+          set top    [expr {min($strap_top, $y + $bump_size / 2)}]
+          lappend points [list M9 [format %.3f [expr {($strap_low + $strap_high) / 2}]] [format %.3f $y]]
+          lappend pads($net) [list $strap_low $bottom $strap_high $top]
+        }
+      }
+      if {![llength $points]} continue
+      lappend sources($net) {*}$points
+      lappend placed [list $x $y]
     }
-    # No strap under the pad: it lies over the notch
-    if {![llength $points]} continue
-    lappend sources($net) {*}$points
-    incr bumps
   }
 }
-puts "pdn: $bumps bumps, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS source points"
+puts "pdn: [llength $placed] bumps, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS strap pieces under them"
 
 # Supply pins: the part of each M9 strap under a pad
 set m9 [[ord::get_db_tech] findLayer M9]
@@ -168,15 +214,13 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
   foreach pad $pads($net_name) {
-    lassign $pad x y_low y_high
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $m9 [expr {round(($x - 0.8) * $dbu)}] [expr {round($y_low * $dbu)}] \
-                                [expr {round(($x + 0.8) * $dbu)}] [expr {round($y_high * $dbu)}]
+    odb::dbBox_create $bpin $m9 {*}[lmap edge $pad {expr {round($edge * $dbu)}}]
     $bpin setPlacementStatus FIRM
   }
 }
 
-# Generated source lists: a TOML table for sign-off, PSM's location files
+# Source list in the form of sign-off's power.sources
 set handle [open $out/power_sources.toml w]
 puts $handle "# Generated by flow/pdn_top.tcl from the routed M9 straps; do not edit."
 foreach net {VDD VSS} {
@@ -184,14 +228,6 @@ foreach net {VDD VSS} {
   puts $handle "sources.$net = \[\n  [join $entries ",\n  "]\n\]"
 }
 close $handle
-
-foreach net {VDD VSS} {
-  set handle [open $out/bumps_$net.loc w]
-  foreach point $sources($net) {
-    puts $handle "[lindex $point 1], [lindex $point 2], 1.0, [expr {$net eq "VDD" ? 0.63 : 0.0}]"
-  }
-  close $handle
-}
 
 # ----------------------------------------------------------------------
 # Checks and checkpoint
