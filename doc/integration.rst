@@ -129,15 +129,16 @@ must meet them at the pins.
 
 .. table:: Table 3. Port budgets
 
-   ==================================  ==================================
-   Ports                               Outside the block, of 1.111 ns
-   ==================================  ==================================
-   Binner links, both directions       400 ps
-   Engine requests, retires, credits   500 ps
-   Engine references and ready         550 ps
-   APB, both directions                4 ns of 10 ns on ``pclk``
-   All ports in scan shift             4 ns of 10 ns
-   ==================================  ==================================
+   ===================================  ==================================
+   Ports                                Outside the block, of 1.111 ns
+   ===================================  ==================================
+   Binner links, both directions        400 ps
+   Engine requests, retires, credits    500 ps
+   Engine references and ready          550 ps
+   APB, both directions                 4 ns of 10 ns on ``pclk``
+   Scan ports in ``func``, held static  100 ps
+   All ports in scan shift              4 ns of 10 ns
+   ===================================  ==================================
 
 6.2 Layers and power
 --------------------
@@ -146,13 +147,16 @@ The block routes signals on M2 to M7 and power on M1, M2 and M5 to M9, so it
 occupies every layer up to M9 inside the L. The notch holds no block metal.
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
-the slow corner. Its M8 and M9 mesh is fed from 16 um bumps on a 36 um
-checkerboard, so each rail has a bump about every 51 um. Static IR sign-off
-takes the points where each bump meets the M9 straps of its net as ideal
-sources, and allows 2% of the supply for the top's grid and 1% inside each
-slice. The chip must therefore feed every bump site, with its own drop
-counted outside the block's 3%. The top's power-grid stage writes the list of
-source points with the other build outputs.
+the slow corner. Its M8 and M9 mesh, 1.6 um straps of each rail every 5.2 um,
+is fed from 16 um bumps. Over each slot two rows of bumps stand 18 um above
+and below the slot's middle, with a VDD and a VSS bump on the slice's
+centre line, where the slice's supply straps carry its current, and further
+bumps every 36 um either side, 90 in all. Static IR sign-off takes the parts
+of the M9 straps under each bump as ideal sources, and allows 2% of the
+supply for the top's grid and 1% inside each slice. The chip must therefore
+feed every bump site, with its own drop counted outside the block's 3%. The
+top's power-grid stage writes the list of bump sites with the other build
+outputs (``power_sources.toml``).
 
 7. Hand-off views
 =================

@@ -140,10 +140,12 @@ puts [format "top_cts_hook: latest slice %.1f ps, registers' mean %.1f ps after 
 # ----------------------------------------------------------------------
 
 # A leaf is a tree net that drives registers. Candidates are ungated tree
-# nets whose driver lies within 60 um of the late leaf's buffer and whose
-# arrival, with 0.3 ps a micron of new wire, lands within 15 ps of what the
-# leaf needs; the nearest fit is taken. In run 17's first tree a looser
-# choice put one leaf 130 ps early. Dummy loads drive nothing and stay.
+# nets whose driver lies within 150 um of the late leaf's buffer and whose
+# arrival, with 0.3 ps a micron of new wire, misses what the leaf needs by
+# at most half its error and 40 ps; the best fit, nearer ones first, is
+# taken. In run 17's first tree a choice with no such bound put one leaf
+# 130 ps early, and in run 18 a bound of 60 um and 15 ps left 30 registers
+# at the south edge 130 ps late. Dummy loads drive nothing and stay.
 set late_limit 20.0
 for {set round 1} {$round <= 3} {incr round} {
   set target [top_register_mean]
@@ -182,8 +184,8 @@ for {set round 1} {$round <= 3} {incr round} {
       if {[get_full_name $other] eq [get_full_name $net]} continue
       set distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
       set miss [expr {abs($time + 0.3 * $distance - $wanted)}]
-      if {$distance > 60.0 || $time > $wanted || $miss > 15.0} continue
-      set cost [expr {$miss + 0.2 * $distance}]
+      if {$distance > 150.0 || $miss > min(40.0, $error / 2)} continue
+      set cost [expr {$miss + 0.1 * $distance}]
       if {$cost < $best_cost} {
         set best $candidate
         set best_cost $cost
@@ -283,3 +285,14 @@ foreach cell [get_cells u_slice*] {
   puts [format "top_cts_hook: %s registers %.1f -> %.1f ps with %d buffers" \
     $name $start [expr {[pin_arrival $pin] + $internal}] $added]
 }
+
+lassign [core_tree] nets sinks
+set times {}
+foreach sink $sinks {
+  if {[string match u_slice* [get_full_name $sink]]} continue
+  lappend times [get_property $sink arrival_max_rise]
+}
+puts [format "top_cts_hook: top registers %.1f to %.1f ps, slices %.1f to %.1f ps with their internal mean" \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+  [tcl::mathfunc::min {*}[lmap pin [get_pins u_slice*/clk] {expr {[get_property $pin arrival_max_rise] + $internal}}]] \
+  [tcl::mathfunc::max {*}[lmap pin [get_pins u_slice*/clk] {expr {[get_property $pin arrival_max_rise] + $internal}}]]]
