@@ -48,6 +48,15 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top 0.15
 global_route -start_incremental
 
+# The scan enable tree is constant in the flow's SDC, so only a repair
+# with scan_en free sees its slew: run 19 read 152 ps at seven scan enable
+# pins at global route.
+if {$blocks ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 5
+  read_sdc $::env(SDC)
+}
+
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 
