@@ -46,7 +46,7 @@ if {$blocks ne ""} {
 # where the router knows an 18 nm cut spacing only. The slice's grid joins
 # its M1 rails straight to M5, and each rail via's M2 ends exactly 5 nm
 # past its outer cuts, which the deck does not count as an end-cap: run r4
-# left 62 pin vias and 39 scan flop SE cuts 27 nm from such cuts. A 9 nm
+# left 54 pin vias and 30 scan flop SE cuts 27 nm from such cuts. A 9 nm
 # end-cap on every rail via brings those pairs under the 27 nm rule of a
 # cut beside a capped one. The top's M2 rails already cap its rail vias.
 if {$blocks eq ""} {

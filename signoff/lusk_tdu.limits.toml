@@ -90,3 +90,8 @@ max    = 0
 [[goal]]
 figure = "bench_first_ref_cycles"
 max    = 10
+
+# Outline: slices at their 54% die, channels at most 12 um (bounding box of the L)
+[[goal]]
+figure = "die_area_um2"
+max    = 215600

@@ -32,3 +32,8 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_128x64 = 1.5 }
 
 [routing]
 top_layer = "M6"
+
+# Outline at 54% utilization, fixed at RTL freeze (199.15 x 75.6 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 15100
