@@ -1,0 +1,298 @@
+# ----------------------------------------------------------------------
+# tdu_slice_eco.tcl  Late change on the routed slice
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+open_stage $out/base.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+
+# Cells before the change: master and place of each. Fill goes first,
+# ahead of the parasitics, which a later removal would leave invalid
+# (EST-0104 in repair), and comes back after routing.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Unchanged nets keep the parasitics that sign-off extracted from the
+# base layout; a net that the repair makes or changes is estimated from
+# its placement.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BASE_PARASITICS)/$corner.spef
+}
+
+# ----------------------------------------------------------------------
+# Slew and hold against the new limits
+# ----------------------------------------------------------------------
+
+# Data nets over the slew limit and hold endpoints short, by corner
+proc report_late_change {stage} {
+  set text ""
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -violators -max_count 100000
+    set slew_text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $slew_text \n] {
+      if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    set nets {}
+    foreach pin $pins {
+      set object [get_pins -quiet $pin]
+      if {$object eq ""} {
+        set object [get_ports -quiet $pin]
+      }
+      lappend nets [get_full_name [get_nets -of_objects $object]]
+    }
+    set nets [lsort -unique $nets]
+    sta::redirect_string_begin
+    report_checks -path_delay min -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end
+    set hold [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    set scene [sta::find_scene $corner]
+    append text [format "%-6s slew nets %4d pins %4d  hold endpoints short %4d  setup WNS %7.1f  hold WNS %6.1f ps\n" \
+      $corner [llength $nets] [llength $pins] $hold \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  set handle [open $::reports/$stage.late_change.rpt w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "$stage\n$text"
+}
+
+report_stage eco_before
+report_late_change eco_before
+
+# Global route of the changed nets
+set bottom $::env(MIN_ROUTING_LAYER)
+set top    $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$top 0.15
+global_route -start_incremental
+
+# Slew is repaired with scan_en free, since the functional SDC holds it
+# constant and its tree switches in shift. The base repaired to 75% of
+# its 150 ps limit on estimated wires: a like margin under 110 ps would
+# take in thousands of nets that pass on extracted wires, so the margin
+# here is small.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
+read_sdc $::env(SDC)
+
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# ----------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------
+
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    lappend changed $inst
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# The sites kept free beside port registers and SRAM input drivers are
+# meant for these cells, so no padding is set here.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "eco: $added added, $resized resized, $removed removed, $moved moved"
+
+# ----------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+# A pin that the repair moved to a new net, on a cell that kept its place,
+# had no access point for the router while the cell's other nets kept
+# their wires (DRT-1231 on scan-enable and scan-input pins in the first
+# try). Every signal net of such a cell is therefore routed again too.
+set loads {}
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    lappend loads [$iterm getInst]
+  }
+}
+foreach inst [lsort -unique $loads] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    dict set touched [$net getName] $net
+  }
+}
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+global_connect
+
+# The router can stop on a pin without an access point (DRT-1231), also
+# on an instance that the change left alone. The wires of every signal
+# net on that instance and on the cells beside it in its row are then
+# taken off as well, and the route is run again.
+set route_log $reports/eco.route.log
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set attempt 1} {1} {incr attempt} {
+  file delete $route_log
+  set route [list detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} {
+    break
+  }
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
+    error $message
+  }
+  set inst [$block findInst $pin_owner]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set box [$inst getBBox]
+  set margin [expr {2 * $site_width}]
+  set neighbours [$block getInsts]
+  set unrouted 0
+  foreach other $neighbours {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+        [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      dict set touched [$net getName] $net
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  if {$unrouted == 0} {
+    error $message
+  }
+  puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
+}
+set violations [drt::detailed_route_num_drvs]
+puts "eco: [dict size $touched] nets routed again"
+puts "eco: $violations violations after detailed routing"
+
+# ----------------------------------------------------------------------
+# Fill, database, netlist and parasitics
+# ----------------------------------------------------------------------
+
+set fillers {}
+foreach vt $vt_list {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt_tag($vt)
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $out/7_final.odb
+write_def $out/7_final.def
+write_verilog -remove_cells [list TAPCELL* DECAP* FILLER*] $out/final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/final.spef
+}
+report_stage eco_final
+report_late_change eco_final
+report_clock_slew $reports/eco_final.clock_slew.rpt
+write_layout_boxes $reports/eco_final.boxes
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# As in the finish stage: KLayout gets a run-time copy of the kit's
+# technology file with absolute LEF paths, or the GDS loses its vias.
+set klayout_dir $out/klayout
+file mkdir $klayout_dir
+set handle [open $platform/KLayout/asap7.lyt]
+set tech [read $handle]
+close $handle
+set lef_entries ""
+foreach lef [cell_lefs] {
+  append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
+}
+regsub {<lef-files>[^<]*</lef-files>} $tech $lef_entries tech
+set handle [open $klayout_dir/asap7.lyt w]
+puts -nonewline $handle $tech
+close $handle
+file copy -force $platform/KLayout/asap7.lyp $klayout_dir/asap7.lyp
+
+set gds_files {}
+foreach vt $vt_list {
+  lappend gds_files [file normalize $platform/gds/asap7sc7p5t_28_$vt_tag($vt)_220121a.gds]
+}
+exec $::env(PYTHON_EXE) flow/stream_gds.py $klayout_dir/asap7.lyt $out/7_final.def \
+  $out/final.gds $design {*}$gds_files >@ stdout 2>@ stderr
+
+if {$violations > 0} {
+  error "eco: $violations routing violations remain"
+}

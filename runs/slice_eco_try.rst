@@ -1,0 +1,121 @@
+=====================================================
+tdu_slice, ECO try on run 4: hold 10 ps, slew 110 ps
+=====================================================
+
+The late change was tried on a copy of slice run 4 (``build/eco_base_r4``)
+with the ECO script on 4 threads::
+
+    make slice-eco BASE=build/eco_base_r4 ECO_OUT=build/tdu_slice_eco_try \
+      BASE_PARASITICS=build/signoff/slice_r4/parasitics NUM_THREADS=4
+
+The script reads run 4's final database and the parasitics that run 4's
+sign-off extracted, one file per corner, with the ECO revision's SDC (hold
+uncertainty 10 ps, data nets 110 ps, clock nets 80 ps). The try stopped in
+detailed routing, so it left no final database and no sign-off run was made
+on it. Two other starts ended on faults of the script's own making (a wrong
+option to the log copy around the router, and an edit of the script while
+it ran) and are not counted below.
+
+Run 4 against the new limits. Table 1 gives the script's first report
+(``eco_before.late_change.rpt``), read before any change. Its setup slack
+(+48.2 ps at SS) equals run 4's sign-off figure, and its hold slack is run 4's
+less the 5 ps of added uncertainty.
+
+.. list-table:: Table 1. Run 4 against the late change's limits
+   :header-rows: 1
+
+   * - Corner
+     - Data nets over 110 ps
+     - Pins over 110 ps
+     - Hold endpoints short at 10 ps
+     - Hold WNS
+   * - SS
+     - 19
+     - 154
+     - 0
+     - +7.3 ps
+   * - FF
+     - 0
+     - 0
+     - 1
+     - -2.0 ps
+
+The worst slew is 123.9 ps at ``u_reader.queue_head[1][116]_reg/SE``. Four of
+the 19 nets are scan-enable leaf nets and carry 91 of the 154 pins. The one
+hold endpoint short is ``u_bank2.u_macro/wd_in[24]``. Run 4 has 32,595 cells
+(81,991 instances with taps and fill), so 3% is 977 cells, and the change
+needed is far below it.
+
+Repair. With ``scan_en`` free, ``repair_design`` at a 5% margin (104.5 ps)
+found 47 slew violations. The hold repair used a 5 ps margin::
+
+    [INFO RSZ-0034] Found 47 slew violations.
+    [INFO RSZ-0039] Resized 16 instances.
+    [INFO RSZ-0038] Inserted 69 buffers in 45 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 183 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 94 hold buffers.
+    eco: 233 added, 16 resized, 0 removed, 5 moved
+
+The detailed placer moved only the 249 new and resized cells (largest move
+10.6 um, no failure). By the script's count 254 cells changed, 0.78% of
+32,595. That count is the script's own. Sign-off's ``frozen`` figures, which
+the changed-instance check reads, do not exist yet.
+
+Routing. The wires of 476 nets were taken off. The detailed router stopped
+twice on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_free_list.g_link\[35\].link\[0\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin u_reader.g_queue\[4\].g_word\[3\].word\[49\]_reg/SI does not have access point
+
+The first stop came in the 0th iteration. With the wires of that cell's
+other four nets taken off, the second attempt passed it. Its 0th iteration
+ended with 1,560 violations after 19.8 minutes and its 1st with 704. The
+second stop came at the start of the 2nd iteration, 45 minutes into that
+attempt, and the try was ended there after 59 minutes. Track assignment
+covered the whole design (147,359 vertical wires) in each attempt, so a
+detailed route of the changed slice costs about as much as a full one.
+
+Cause. Both cells kept their place and master. The repair moved one pin of
+each to a new net (a scan-enable buffer, a hold buffer on the scan input),
+and the cell's other nets kept their wires. The script now takes off every
+signal net of a cell with a pin on a changed net, clock nets aside. On the
+same repair that is 3,668 nets of 32,637. A last try with that list passed
+the 0th iteration with no stop, in 21.8 minutes, but left 6,393 violations
+(1,560 with 476 nets). It was ended at the start of the 1st iteration, so
+whether the router converges and whether another pin stops it is not known.
+
+Table 2 compares run 4 with the try as far as it went. The try's figures are
+from the repair tools, whose wires are estimated.
+
+.. list-table:: Table 2. Run 4 and the ECO try
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - ECO try
+   * - Data nets over 110 ps, SS
+     - 19
+     - 0 left by repair_design (estimated)
+   * - Hold WNS at 10 ps, worst corner
+     - -2.0 ps (FF)
+     - +5.0 ps after hold repair (estimated)
+   * - Setup WNS, SS
+     - +48.2 ps
+     - no violation before the hold repair
+   * - Cells added, resized, moved
+     - none
+     - 233, 16, 5 (0.78%)
+   * - Nets routed again
+     - none
+     - 476, then 3,668 in the last try
+   * - Detailed route
+     - 0 violations
+     - not finished (6,393 violations after the 0th iteration)
+
+Open. The ECO has not reached a routed database, so its equivalence,
+timing, slew, frozen and changed-instance checks have not run. The lock
+check of ``signoff/tdu_slice_eco.toml`` fails in this checkout, because the
+locked limits of both levels now hold a die-area goal that the project's
+copies lack. The same check passes on a scratch copy of the configurations
+with the locked files synced.
