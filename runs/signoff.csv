@@ -7,10 +7,10 @@ tdu_slice,core_area_um2,13887.6
 tdu_slice,die_area_um2,15055.9
 tdu_slice,excepted_endpoints,0
 tdu_slice,exceptions,2
-tdu_slice,hold_slack_ns,0.002954
+tdu_slice,hold_slack_ns,0.002631
 tdu_slice,period_ns,1.111
-tdu_slice,power_mw,33.7986
-tdu_slice,setup_slack_ns,0.048226
+tdu_slice,power_mw,33.8001
+tdu_slice,setup_slack_ns,0.043152
 tdu_slice,synth_cells,27089
 tdu_slice,timed_endpoints,25860
-tdu_slice,wire_length_um,200123
+tdu_slice,wire_length_um,200076

@@ -3,9 +3,18 @@ tdu_slice, run 5: V1 rules at the rails and pins
 =================================================
 
 Run 5 routed the slice again from run 4's clock tree database with two V1
-fixes added at the routing stage (``flow/route.tcl``). It was judged by
-sign-off's DRC, routing, LVS and grid checks, which passed. Neither V1 rule
-that run 4 broke has a marker left.
+fixes added at the routing stage (``flow/route.tcl``). It was judged first
+by sign-off's DRC, routing, LVS and grid checks, which passed, and then, as
+attempt B promoted to ``build/tdu_slice`` with its timing views written from
+its own layout, by a whole sign-off run with ``--record``, which read
+SIGNOFF PASS (28 checks passed, none failed). Neither V1 rule that run 4
+broke has a marker left.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1247 s
+   SIGNOFF PASS tdu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.043152 hold_slack_ns=0.002631 timed_endpoints=25860 ...
 
 1. Markers
 ==========
@@ -175,10 +184,8 @@ have nothing left under them.
 7. Not checked
 ==============
 
-- The whole sign-off was not run on run 5. Of its checks, DRC, routing, LVS
-  grid, corners, parasitics, slack, clocks and electrical ran on attempt B
-  and passed. Power, IR drop, placement, macros, equivalence, the benches
-  and the rest did not run.
+- The whole sign-off ran on run 5 (attempt B in ``build/tdu_slice``, 25
+  minutes on 4 cores) and passed every check.
 - Run 5 was not rebuilt by ``make`` from synthesis. The stamps hash the
   output folder's name, so ``make`` in a copied folder reruns every stage,
   and the two stage commands were run by hand with the Makefile's settings.
