@@ -188,6 +188,19 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 global_connect
 
+# The base routing stage's V1 enclosure rule, for the router alone, so
+# that rerouted clock gate pins keep 2 nm of M1 beyond their cuts
+set tech [ord::get_db_tech]
+set v1 [$tech findLayer V1]
+set square_cut [odb::dbTechLayerCutClassRule_create $v1 V1_SQUARE]
+$square_cut setWidth 18
+set enclosure [odb::dbTechLayerCutEnclosureRule_create $v1]
+$enclosure setCutClass $square_cut
+$enclosure setCutClassValid 1
+$enclosure setBelow 1
+$enclosure setFirstOverhang 0
+$enclosure setSecondOverhang 2
+
 # The router can stop on a pin without an access point (DRT-1231), also
 # on an instance that the change left alone. The wires of every signal
 # net on that instance and on the cells beside it in its row are then
@@ -232,6 +245,8 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
 }
 set violations [drt::detailed_route_num_drvs]
+odb::dbTechLayerCutEnclosureRule_destroy $enclosure
+odb::dbTechLayerCutClassRule_destroy $square_cut
 puts "eco: [dict size $touched] nets routed again"
 puts "eco: $violations violations after detailed routing"
 

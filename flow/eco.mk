@@ -10,8 +10,12 @@
 BASE            ?= build/tdu_slice
 BASE_PARASITICS ?= build/signoff/tdu_slice/parasitics
 ECO_OUT         ?= build/tdu_slice_eco
-ECO_SLEW_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 5
+# The try on run r4 repaired hold with 5 ps of margin: 183 endpoints and 94
+# buffers against one endpoint short at 10 ps of uncertainty, and its
+# reroute of some 3,700 nets did not converge. The margins are small, since
+# the repair reads sign-off's own parasitics.
+ECO_SLEW_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 2
 
 ECO_ENV = $(FLOW_ENV) DESIGN=tdu_slice LEVEL=slice MACROS="$(MACROS_tdu_slice)" BLOCKS= \
   OUT=$(ECO_OUT) SDC=constraints/tdu_slice_eco_func.sdc SDC_SHIFT=constraints/tdu_slice_eco_shift.sdc \
