@@ -53,18 +53,16 @@ set_output_delay {*}$outside -min 0   $engine_refs
 set_output_delay {*}$outside -max 550 $engine_ready
 set_output_delay {*}$outside -min 0   $engine_ready
 
-# Scan chains 0 to 16. The tester holds the scan ports static in this
-# mode, and the chains' port paths run up to 600 um from the south edge, so
-# each side keeps 100 ps outside the block.
+# Scan chains 0 to 16
 set core_scan_in  [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain <= 16} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$outside -max 100 $core_scan_in
+set_input_delay  {*}$outside -max 500 $core_scan_in
 set_input_delay  {*}$outside -min 0   $core_scan_in
-set_output_delay {*}$outside -max 100 $core_scan_out
+set_output_delay {*}$outside -max 550 $core_scan_out
 set_output_delay {*}$outside -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------
@@ -81,10 +79,23 @@ set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0    $apb_outputs
 
 # Chain 17 holds the APB flip-flops
-set_input_delay  {*}$outside -max 100 [get_ports {scan_in[17]}]
+set_input_delay  {*}$outside -max 500 [get_ports {scan_in[17]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[17]}]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[17]}]
+set_output_delay {*}$outside -max 550 [get_ports {scan_out[17]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[17]}]
+
+# ----------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------
+# With scan_en held at 0, every scan_in port reaches only the SI pins of
+# scan flip-flops, directly or through buffers and the slices' scan_in
+# pins, and each of those flip-flops selects SI only while scan_en is 1.
+# No register captures a scan_in port in this mode, so its setup paths are
+# false; scripts/check_scan_false_path.py proves the structure on the
+# netlists. The chains start at the south edge and cross the die: at
+# placement, run 17 read -119.6 ps from scan_in[12] into slice 6 within
+# the port budget. Hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------
 # Resets

@@ -136,7 +136,8 @@ must meet them at the pins.
    Engine requests, retires, credits    500 ps
    Engine references and ready          550 ps
    APB, both directions                 4 ns of 10 ns on ``pclk``
-   Scan ports in ``func``, held static  100 ps
+   Scan ports in ``func``               as the core ports (setup from
+                                        ``scan_in`` not timed)
    All ports in scan shift              4 ns of 10 ns
    ===================================  ==================================
 

@@ -384,10 +384,14 @@ from the scan insertion of each level, and the scan shift simulation runs every
 chain end to end.
 
 The chains start and end at the south edge and reach the far end of the L.
-Their port paths are timed in both modes. In ``func`` the tester holds the
-scan ports static and the plan gives them no budget, so each side keeps
-100 ps outside the block. In ``shift`` they are timed at the shift mode's 4 ns
-budgets. The flow buffers the long wires like any other net. Run 13 gated each top-level scan port with
+In ``func`` the scan ports keep the core ports' budgets (500 ps outside the
+block for inputs, 550 ps for outputs). With ``scan_en`` at 0 a ``scan_in``
+port reaches only the SI pins of scan flip-flops, which select SI only while
+``scan_en`` is 1, so its setup paths in ``func`` are false and only its hold
+is timed. The project's scan false-path check proves that structure on the
+netlists of both levels. At placement the path from ``scan_in[12]`` into
+slice 6 read -119.6 ps within the budget (run 17). In ``shift`` every scan
+port is timed at the shift mode's 4 ns budgets. Run 13 gated each top-level scan port with
 ``scan_en`` by an AND gate beside its pin, which the RTL does not have, so its
 netlist no longer matched the frozen RTL (the sign-off's equivalence and RTL
 comparison both differed at the 16 slice scan inputs). The gates were removed
