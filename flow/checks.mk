@@ -9,7 +9,8 @@
 # bad input for the expected items.
 
 .PHONY: checks checks-bad check-clock-slew check-clock-slew-bad check-xprop check-xprop-bad \
-        check-scan-shift check-scan-shift-bad check-targets check-targets-bad \
+        check-scan-shift check-scan-shift-bad check-scan-false-path check-scan-false-path-bad \
+        check-targets check-targets-bad \
         check-flat-timing check-flat-timing-bad
 
 CHECK_OUT      = build/checks/$(DESIGN)
@@ -40,7 +41,8 @@ endef
 
 # Every check runs, whatever the ones before it found. Flat timing runs
 # before the targets, which take the top's clock skew from its logs.
-CHECK_ORDER := check-clock-slew check-xprop check-scan-shift check-flat-timing check-targets
+CHECK_ORDER := check-clock-slew check-xprop check-scan-shift \
+               $(if $(filter lusk_tdu,$(DESIGN)),check-scan-false-path) check-flat-timing check-targets
 
 checks checks-bad:
 	@failed=""; \
@@ -115,6 +117,26 @@ check-scan-shift-bad:
 	@grep -qF "port scan_out[0] (" $(CHECK_OUT)/bad/scan_two_drivers.log && \
 	  grep -qF "net chain1_data (" $(CHECK_OUT)/bad/scan_two_drivers.log || \
 	  { echo "$@: the doubly driven port and net are not both named"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Scan inputs reach only scan flop SI pins, top
+# ----------------------------------------------------------------------
+
+# Proof of the functional mode's false setup paths from the scan_in ports
+check-scan-false-path:
+	@mkdir -p $(CHECK_OUT)
+	$(PYTHON) scripts/check_scan_false_path.py --top lusk_tdu \
+	  $(addprefix --netlist ,$(CHECK_NETLISTS_lusk_tdu)) | tee $(CHECK_OUT)/scan_false_path.log
+
+# A scan input's buffer also drives a D pin, and a flop's SE is tied high.
+check-scan-false-path-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	-$(PYTHON) scripts/check_scan_false_path.py --top scan_false_path_bad \
+	  --netlist tests/cases/scan_false_path_bad.v > $(CHECK_OUT)/bad/scan_false_path.log
+	$(call expect_failure,$@,$(CHECK_OUT)/bad/scan_false_path.log,scan_false_path/scan_in[0] scan_false_path/scan_in[1])
+	@grep -qF "load chain0_flop1/D " $(CHECK_OUT)/bad/scan_false_path.log && \
+	  grep -qF "SE of chain1_flop0 is tied" $(CHECK_OUT)/bad/scan_false_path.log || \
+	  { echo "$@: the D pin load and the tied SE are not both named"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Targets of the specification that sign-off does not measure

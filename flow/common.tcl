@@ -279,7 +279,7 @@ proc report_clock_slew {file} {
         set out [get_pins -of_objects $cell -filter "direction == output"]
         lappend pins $out
         set next [get_nets -quiet -of_objects $out]
-        if {$next ne ""} {
+        if {$next ne "" && $next ne "NULL"} {
           lappend nets $next
         }
       }

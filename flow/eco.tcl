@@ -48,6 +48,46 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top 0.15
 global_route -start_incremental
 
+# Clock nets whose loads see more than 75 ps get a stronger driver, or
+# half their loads behind a copy of it. Run 19's tree had moved up to ten
+# late leaf buffers onto one tree net at the south edge, and extraction
+# read up to 123.5 ps at their inputs against the 80 ps limit.
+set clock_driver BUFx16f_ASAP7_75t_$tag_main
+set clock_fixes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    puts "eco: clock net [$net getName] not found by name, slew not checked here"
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+  set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+  if {![llength $loads] || ![llength $driver]} continue
+  set worst 0.0
+  foreach load $loads {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= 75.0} continue
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$driver_inst getMaster] getName]
+  if {[string match BUF* $master] && $master ne $clock_driver} {
+    $driver_inst swapMaster [[ord::get_db] findMaster $clock_driver]
+    puts [format "eco: clock net %s, %.1f ps at its loads, driver %s from %s" [$net getName] $worst [$driver_inst getName] $master]
+  } else {
+    set sorted [lsort -real -index 1 [lmap load $loads {list $load [lindex [[sta::sta_to_db_pin $load] getAvgXY] 1]}]]
+    set half [lmap item [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] {lindex $item 0}]
+    lassign [[sta::sta_to_db_pin [lindex $half 0]] getAvgXY] found x y
+    set dbu [$block getDefUnits]
+    insert_buffer -buffer_cell $clock_driver -net $sta_net -load_pins $half \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_split_$clock_fixes -net_name eco_clock_split_$clock_fixes
+    puts [format "eco: clock net %s, %.1f ps at its loads, half its loads behind a new driver" [$net getName] $worst]
+  }
+  incr clock_fixes
+}
+puts "eco: $clock_fixes clock nets repaired for slew"
+
 # The scan enable tree is constant in the flow's SDC, so only a repair
 # with scan_en free sees its slew: run 19 read 152 ps at seven scan enable
 # pins at global route.
