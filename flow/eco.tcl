@@ -34,20 +34,6 @@ foreach corner $::env(CORNERS) {
 }
 report_stage 6_eco_before
 
-# The global route of the changed nets
-set_routing_layers -signal $bottom-$top -clock M4-$top
-if {$blocks ne ""} {
-  # As in route.tcl: the layer above the top's, with no capacity
-  set tech [ord::get_db_tech]
-  set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top] getRoutingLevel] + 1}]] getName]
-  set_routing_layers -signal $bottom-$above -clock M4-$above
-  set_global_routing_layer_adjustment $above 1.0
-}
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$top 0.15
-global_route -start_incremental
-
 # Clock nets whose loads see more than 75 ps get a stronger driver, or
 # half their loads behind a copy of it. Run 19's tree had moved up to ten
 # late leaf buffers onto one tree net at the south edge, and extraction
@@ -88,6 +74,42 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_fixes clock nets repaired for slew"
 
+# A master swapped through the database leaves the parasitics' state
+# behind (EST-0104 in repair), so they are read again, and the swap comes
+# ahead of the global route (GRT-0703 in repair when it came after).
+if {$clock_fixes} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/6_route.spef
+  }
+}
+
+# The global route of the changed nets
+set_routing_layers -signal $bottom-$top -clock M4-$top
+if {$blocks ne ""} {
+  # As in route.tcl: the layer above the top's, with no capacity
+  set tech [ord::get_db_tech]
+  set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top] getRoutingLevel] + 1}]] getName]
+  set_routing_layers -signal $bottom-$above -clock M4-$above
+  set_global_routing_layer_adjustment $above 1.0
+}
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$top 0.15
+if {$blocks ne ""} {
+  set_global_routing_layer_adjustment M5-$top 0.0
+}
+
+# The incremental global route starts from the global router's own
+# result and the pins' access points, which a new session on a database
+# read back from its DEF does not have, so pin access runs again and the
+# nets are routed globally once more, their wires kept. On run 19's
+# database read back from its DEF, repair still stopped with GRT-0703
+# (no route segment at a pin) with this in place; the cause is open.
+pin_access
+global_route -congestion_iterations 50
+global_route -start_incremental
+
 # The scan enable tree is constant in the flow's SDC, so only a repair
 # with scan_en free sees its slew: run 19 read 152 ps at seven scan enable
 # pins at global route.
@@ -97,6 +119,7 @@ if {$blocks ne ""} {
   read_sdc $::env(SDC)
 }
 
+report_checks -path_delay max -group_path_count 5 -format end
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 
