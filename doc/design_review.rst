@@ -192,3 +192,65 @@ Table 2 lists two budget corrections that needed no change to the design.
      - The top's static drop is estimated at about 1.8% against its 2% share,
        so the bump pitch and the M8 and M9 mesh need care.
      - Static IR drop in the top's sign-off run.
+
+
+3. Layout findings
+==================
+
+Table 3 lists the findings of the layout runs that changed the design or its
+flow, with the run that covers each. The run records in ``runs/`` give the
+tools' lines and the figures before and after.
+
+.. list-table:: Table 3. Layout findings
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Row
+     - Finding
+     - Change
+     - Covered by
+   * - P1
+     - The slice broke two V1 rules of the deck (84 V1.S.3 and 44
+       V1.M1.EN.1 markers in run r4): pin cuts 27 nm from rail vias whose M2
+       ends exactly 5 nm past their cuts, and the grid's bare single-cut via
+       used on clock gate enable pins.
+     - M2 end-caps on every rail via, and a V1 enclosure rule given to the
+       router for the routing stage only.
+     - Slice run r5, whole sign-off (SIGNOFF PASS).
+   * - P2
+     - The top's scan port gates, added after placement, were not in the
+       RTL, so equivalence and RTL comparison differed at 16 slice scan
+       inputs, and a net naming fault left 16 loops.
+     - Gates removed. Setup from ``scan_in`` is false in ``func`` with a
+       structural proof (the scan false-path check), hold stays timed.
+     - Top run 19b, sign-off (structure, equiv, rtl pass);
+       ``make checks`` (scan false-path check).
+   * - P3
+     - Core-clock skew across both levels was 199.3 ps at SS (run 13): a few
+       leaves behind chains of clock-wire repeaters, and slices balanced
+       against a mean that counted the ``pclk`` registers.
+     - After the tree, late leaves move onto nearby tree nets, early leaves
+       and slice clock pins get delay, and the register tree's root waits for
+       the latest slice.
+     - Top run 19b, flat timing: 77.7 ps at SS, 60.6 ps at FF.
+   * - P4
+     - Flat hold at FF read -10.2 ps on slice outputs into top registers
+       that the slice's view showed as met.
+     - Hold margin 20 ps at the top; views written one corner a session.
+     - Top run 19b, flat timing: hold +2.1 ps at FF, +10.7 ps at SS.
+   * - P5
+     - 59 ports met logic with no buffer.
+     - A buffer beside every such port, placed before global placement.
+     - Top run 19b, sign-off (electrical port buffers).
+   * - P6
+     - Static drop 3.32% and 3.39% against the top's 2%: sign-off draws each
+       slice's current on its supply straps along the slice's centre line.
+     - M7 straps and a VDD and a VSS bump over each slice's centre line, M8
+       and M9 at 5.2 um.
+     - Top run 19b, sign-off (ir).
+   * - P7
+     - The scan chains' output paths from the far slices to the south edge
+       miss the 550 ps port budget in ``func`` (-111.4 ps at
+       ``scan_out[14]``).
+     - Open: repeaters sized for the path, or a proved exception.
+     - Top run 19b, sign-off (slack, pending).

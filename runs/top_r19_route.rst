@@ -104,3 +104,48 @@ with no overflow in 56 s. Repair at global-route parasitics then read:
 Seven scan enable pins read 152 ps of slew at global route, since the
 functional SDC holds ``scan_en`` constant after the first repair. The repair
 stage now repairs slew with ``scan_en`` free before timing.
+
+4. Detailed route and the repair stage
+======================================
+
+Detailed routing took 58.5 minutes on 10 threads (peak 20.8 GB) and ended
+with no violation: 7,427 markers after the first pass, 924 after the second,
+none from the 21st. Extraction then read:
+
+::
+
+   6_route
+   timing       SS setup WNS 23.4 TNS 0.0 hold WNS 37.0 TNS 0.0 ps
+   timing       FF setup WNS 354.0 TNS 0.0 hold WNS 9.4 TNS 0.0 ps
+   clock slew: 7204 pins, worst 123.5 ps, 26 over 80 ps
+   Error: route.tcl, 184 invalid command name "del_index"
+
+The clock slew report stopped on an unconnected tree output (now skipped in
+``report_clock_slew``), and make deleted ``6_route.odb`` as the target of a
+failed recipe. The database was read back from ``6_route.def`` with the
+level's LEFs, and its supply connections were made again by
+``global_connect``.
+
+The 26 clock pins over 80 ps are the inputs of the leaf buffers that the
+balancing had moved onto three tree nets at the south edge. The repair stage
+was given an upsizing of such drivers (BUFx12 to BUFx16f on three nets), a
+slew repair with ``scan_en`` free, and, for the functional SDC now back at
+the scan ports' 500 and 550 ps budgets, a setup repair of five ``scan_out``
+endpoints (worst -112.2 ps on ``scan_out[14]``). On the database read back
+from its DEF, every attempt stopped in ``repair_timing``::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+A global route and pin access in the same session did not clear it. Run 19b
+therefore took the routed database to fill and GDS as it was, without the
+repair stage (``finish.tcl`` run by its make command on a copy named
+``6_eco.odb``), with slice run r5's GDS and views.
+
+::
+
+   7_final
+   timing       SS setup WNS -96.8 TNS -114.5 hold WNS 37.0 TNS 0.0 ps
+   timing       FF setup WNS 145.4 TNS 0.0 hold WNS 9.4 TNS 0.0 ps
+   stream_gds: build/lusk_tdu_r19b/final.gds with 943 cells
+
+The setup figure is the five ``scan_out`` paths at the 550 ps budget.

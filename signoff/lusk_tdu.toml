@@ -72,6 +72,13 @@ from   = ["u_apb_regs.read_hold[*]_reg"]
 to     = ["u_apb_regs.rdata_q[*]_reg"]
 reason = "read data held in a clk register from the acknowledge until the request falls; pclk loads it only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan data, read by the slices' scan flip-flops only while scan_en is 1; its setup in func is false by the structure that scripts/check_scan_false_path.py proves, and its hold stays timed"
+
 # Structure
 [[allow]]
 what   = "constant_output"
