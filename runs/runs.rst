@@ -151,3 +151,39 @@ column.
      - n/a
      - 5,018
      - `top_r13_route.rst` (run 16)
+   * - tdu_slice
+     - GDS, whole sign-off PASS
+     - +43.2
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 4,942
+     - `slice_r5_drc.rst`
+   * - lusk_tdu
+     - clock tree (probes, runs 17 and 18)
+     - +11.9 (est.)
+     - 0
+     - +18.4 (est.)
+     - n/a
+     - n/a
+     - 4,522 at the tree
+     - `top_r19_route.rst`
+   * - lusk_tdu
+     - GDS without the repair stage (run 19b), whole sign-off FAIL
+     - -111.4 (4 scan_out outputs)
+     - -157.1 in all
+     - +9.4
+     - 0
+     - 0
+     - 4,675.5
+     - `top_r19_route.rst`
+   * - tdu_slice (ECO revision)
+     - repair done, detailed route stopped (DRT-1231)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 772 after the second pass
+     - n/a
+     - `slice_eco_try.rst`

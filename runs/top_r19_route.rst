@@ -149,3 +149,91 @@ repair stage (``finish.tcl`` run by its make command on a copy named
    stream_gds: build/lusk_tdu_r19b/final.gds with 943 cells
 
 The setup figure is the five ``scan_out`` paths at the 550 ps budget.
+
+5. Sign-off
+===========
+
+``signoff run signoff/lusk_tdu.toml -D top_out=build/lusk_tdu_r19b -D
+slice_views=build/lusk_tdu_r19b/views -j 10 --record``, on slice run r5's
+GDS and its own sign-off report: 41 minutes in all, DRC's share 39 minutes
+on 429 of 2,142 windows. Verdict SIGNOFF FAIL, 25 checks passed.
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 96 s
+           fail slew/func/SS: 3 pins over; worst _32026_/B 0.1571 ns (at most 0.15), _32058_/B 0.1516 ns (at most 0.15)
+   FAIL  slack        32 of 34 items passed, 101 s
+           fail output_setup/func/SS: -0.11142 ns (at least 0), u_slice7/scan_out[0] to scan_out[14]; 4 of 351 endpoints miss, by 0.1571 ns in all
+   FAIL  crossings    5 of 6 items passed, 261 s
+           fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_slice7.scan_in[1] (clk)
+   PASS  ir           2 of 2 items passed, 684 s
+   PASS  drc          3 of 3 items passed, 2319 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL lusk_tdu (not signed off): 25 passed; failed: crossings, slack, clocks, electrical
+
+The ``clocks`` failure is the pending row for clock slew, which had nothing
+under it: sign-off's clock check, at the typical corner, passed. The
+``slack`` item also flagged the run-13 setup row. Both rows were taken out
+after the run. IR drop read 0.832% (VDD, 5.24 mV at ``u_slice0``) and 0.799%
+(VSS) against 2%, from 3.32% and 3.39% in run 13. Hold read +9.4 ps at the
+worst corner.
+
+.. list-table:: Table 3. Runs 13 and 19b
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 19b
+   * - Sign-off checks passed
+     - 21
+     - 25 (4 failed)
+   * - Setup, worst register endpoint at SS
+     - -32.3 ps
+     - met (only four ``scan_out`` outputs miss, -111.4 ps)
+   * - Hold, worst corner
+     - +3.6 ps
+     - +9.4 ps
+   * - Data-net slew over 150 ps at SS
+     - 227 pins, 1.493 ns
+     - 3 pins, 157.1 ps
+   * - Ports meeting logic with no buffer
+     - 59
+     - 0
+   * - IR drop VDD / VSS
+     - 3.32% / 3.39%
+     - 0.83% / 0.80%
+   * - Flat core-clock skew SS / FF (``make checks``)
+     - 199.3 / 126.5 ps
+     - 77.7 / 60.6 ps
+   * - Flat hold SS / FF (``make checks``)
+     - +9.0 / -10.2 ps
+     - +10.7 / +2.1 ps
+   * - Clock slew, worst tree pin at SS (``make checks``)
+     - 65.2 ps
+     - 123.5 ps (26 leaf buffer inputs over 80 ps)
+
+6. Project checks
+=================
+
+``make DESIGN=lusk_tdu checks OUT=build/lusk_tdu_r19b`` (flat timing again
+with ``NETLIST_lusk_tdu`` and ``SPEF_lusk_tdu`` naming run 19b's netlist and
+SPEF): x-propagation, scan shift of all 18 chains, the two-driver check, the
+scan false-path check, SLVT share (1.5%), hold-buffer share (4.3% of cell
+area) and channel widths pass. Clock slew fails at the 26 leaf buffer inputs.
+Flat setup fails at SS on the ``scan_out[14]`` and ``scan_out[4]`` paths
+(-93.1 and -21.5 ps). Channel usage fails for want of route guides, which the
+database read back from its DEF does not carry. The clock slew check also
+reports one tree driver without parasitics (``max_length19695/Y``), which was
+not looked into.
+
+7. Not done
+===========
+
+- The repair stage did not run on run 19, so no layout of this run has the
+  ``scan_out`` setup, slew and clock-slew repairs. The cause of GRT-0703 on
+  the database read back from its DEF is open.
+- Run 19b is not a product of one ``make`` invocation: its routed database
+  was read back from its DEF, and fill and GDS ran by the finish stage's own
+  command on a copy. A clean rebuild with the committed flow also places and
+  routes with the 500 and 550 ps scan budgets and the repair stage, which no
+  run has done yet.
