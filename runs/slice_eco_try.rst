@@ -119,3 +119,35 @@ check of ``signoff/tdu_slice_eco.toml`` fails in this checkout, because the
 locked limits of both levels now hold a die-area goal that the project's
 copies lack. The same check passes on a scratch copy of the configurations
 with the locked files synced.
+
+Second try, on run r5
+=====================
+
+The second try ran on the signed-off slice (run r5, ``build/tdu_slice``) with
+sign-off's own run-r5 parasitics, margins of 3% on slew and 2 ps on hold
+(``flow/eco.mk`` defaults since), and the routing stage's V1 enclosure rule
+given to the router for its detailed route:
+``make -o build/tdu_slice/7_final.odb slice-eco BASE=build/tdu_slice
+ECO_OUT=build/tdu_slice_eco BASE_PARASITICS=build/signoff/tdu_slice/parasitics
+NUM_THREADS=4`` (``-o`` keeps make from rebuilding the base, whose stamps
+came from another folder).
+
+::
+
+   eco_before
+   SS     slew nets   22 pins  170  hold endpoints short    0  setup WNS    43.2  hold WNS    5.7 ps
+   FF     slew nets    0 pins    0  hold endpoints short    1  setup WNS   346.0  hold WNS   -2.4 ps
+   [INFO RSZ-0038] Inserted 45 buffers in 32 nets.
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   eco: 59 added, 13 resized, 0 removed, 3 moved
+   eco: 1861 nets to route again
+
+The change is 75 instances of 32,595 (0.23%, by the script's own count). The
+detailed route stopped twice on pins without access points, first on a scan
+flop's SE pin and then, after 772 markers at the end of its second pass, on
+the SI pin of ``u_reader.g_queue[4].g_word[3].word[49]_reg``, the same pin as
+in the first try. Each stop sends the script round again with the wires of
+the cell and its row neighbours taken off, and each round starts the router
+afresh (4,161 markers after the first pass of the third round). The third
+round was still running at this landing, so the ECO revision has no routed
+database and no sign-off run.
