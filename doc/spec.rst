@@ -703,9 +703,16 @@ a few leaves came 50 to 170 ps late. The tree builder had placed their drivers
 far away, and the repair of long clock wires then strung up to six repeaters
 on those nets after the tree was balanced. After the tree is built, a leaf
 whose registers arrive more than 20 ps after the mean of the core clock's
-registers is moved onto an ungated tree net within 60 um whose arrival suits
-it, and the repeaters left driving nothing are removed. A leaf more than 12 ps
-early gets a buffer in front of its registers. Each slice clock pin then gets
+registers is moved onto an ungated tree net within 150 um whose arrival
+removes at least half of its error, and the repeaters left driving nothing
+are removed. A leaf more than 12 ps early gets a buffer in front of its
+registers. Before that, the root of the register tree is delayed until the
+latest slice's registers lie within 8 ps of the registers' mean, since the
+slices hang on the tree builder's macro tree and the far ones arrived up to
+47 ps late (run 18). Run 19b read 77.7 ps of skew at SS and 60.6 ps at FF
+across both levels. Its moved leaves crowded three tree nets at the south
+edge, whose loads read up to 123.5 ps of slew, and the repair stage upsizes
+the drivers of such nets. Each slice clock pin then gets
 buffers until the slice's mean register arrival, taken from its timing view,
 lies within 8 ps of the mean of the core clock's registers. Run 13 took that
 mean over the ``pclk`` registers too, which set its slices some 20 ps early.
