@@ -184,6 +184,9 @@ have nothing left under them.
 7. Not checked
 ==============
 
+- The project's own checks (``make DESIGN=tdu_slice checks OUT=build/tdu_slice``)
+  passed on run 5: clock slew 68.4 ps at SS, scan shift of both chains,
+  x-propagation, flat timing and the targets.
 - The whole sign-off ran on run 5 (attempt B in ``build/tdu_slice``, 25
   minutes on 4 cores) and passed every check.
 - Run 5 was not rebuilt by ``make`` from synthesis. The stamps hash the

@@ -23,7 +23,8 @@ The slice, run r5 (`build/tdu_slice`, routing stage of commit `2f93636`), read
 **SIGNOFF PASS** in a whole run with `--record` (28 checks passed, figures in
 `runs/signoff.csv`). Run r5 cleared the two via rules that had kept run r4
 open (V1.S.3 84 to 0, V1.M1.EN.1 44 to 0) with M2 end-caps on the rail vias
-and a V1 enclosure rule given to the router (`runs/slice_r5_drc.rst`).
+and a V1 enclosure rule given to the router (`runs/slice_r5_drc.rst`). The
+project's own checks (`make DESIGN=tdu_slice checks`) all pass on run r5.
 
 The top, run 19b (flow of commit `3857ad3` with the functional SDC of commit
 `9c86e84`, on slice r5's views and GDS), was judged by a whole sign-off run
