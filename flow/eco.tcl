@@ -100,15 +100,13 @@ if {$blocks ne ""} {
   set_global_routing_layer_adjustment M5-$top 0.0
 }
 
-# The incremental global route starts from the global router's own
-# result and the pins' access points, which a new session on a database
-# read back from its DEF does not have, so pin access runs again and the
-# nets are routed globally once more, their wires kept. On run 19's
-# database read back from its DEF, repair still stopped with GRT-0703
-# (no route segment at a pin) with this in place; the cause is open.
-pin_access
-global_route -congestion_iterations 50
-global_route -start_incremental
+# With an incremental global route open, repair on run 19's database
+# (read back from its DEF) stopped with GRT-0703 (no route segment at a
+# pin) in four tries, pin access and a fresh global route included. The
+# repair therefore works on placement estimates for the nets it changes,
+# and one whole global route after it gives the detailed router its
+# guides; the other nets keep their wires. Run 19c so repaired its four
+# scan_out outputs (+10.0 ps at estimate) with 107 hold buffers.
 
 # The scan enable tree is constant in the flow's SDC, so only a repair
 # with scan_en free sees its slew: run 19 read 152 ps at seven scan enable
@@ -188,7 +186,7 @@ dict for {name net} $touched {
 }
 puts "eco: $unrouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/6_eco.congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_eco.congestion.rpt
 global_connect
 
 set_routing_layers -signal $bottom-$top -clock M4-$top

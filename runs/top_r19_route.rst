@@ -237,3 +237,29 @@ not looked into.
   command on a copy. A clean rebuild with the committed flow also places and
   routes with the 500 and 550 ps scan budgets and the repair stage, which no
   run has done yet.
+
+8. Repair stage without an incremental global route (run 19c)
+==============================================================
+
+A third form of the repair stage ran on a copy of run 19's routed database
+(``build/lusk_tdu_r19c``): repair on placement estimates for the nets it
+changes, with no incremental global route open, then one whole global route
+for the detailed router's guides. It ran from a scratch copy of
+``flow/eco.tcl`` that also kept the earlier try's pin access and global route
+ahead of the repair; the committed stage leaves those out.
+
+::
+
+   eco: 3 clock nets repaired for slew
+   [INFO RSZ-0038] Inserted 10 buffers in 11 nets.
+       final |      11 |      32 |        0 |      0 |     0 |    -0.0% |   10.024 |  -127965.5 |        0.0 |      0 | scan_out[12]
+   [INFO RSZ-0032] Inserted 107 hold buffers.
+   eco: 222 new or resized cells, 11 removed
+   eco: 427 nets to route again
+   [INFO DRT-0199]   Number of violations = 1079.
+
+Repair closed the four ``scan_out`` outputs at placement estimates (+10.0 ps)
+by removing 11 repeaters and resizing 32 cells. Its detailed route left 1,079
+markers after the first pass and was still running at this landing, so run
+19c has no routed result and no sign-off run. Whether the 11 removed
+repeaters include a port buffer was not checked.
