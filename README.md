@@ -87,7 +87,9 @@ now failing on a port or net with two drivers.
 Open: on the top, the `scan_out` output paths, three data-net slews and the
 clock slew at 26 leaf buffer inputs, all for the repair stage on the routed
 database, which stopped with GRT-0703 on run 19's database read back from
-its DEF; the late-change ECO on both levels; hand-off views of the ECO
+its DEF. The stage now repairs on placement estimates and routes globally
+once after; on a copy (run 19c) it closed the `scan_out` outputs at estimate
+(+10.0 ps), and its detailed route was unfinished at this landing; the late-change ECO on both levels; hand-off views of the ECO
 revisions; release 1.0. Open sign-off items stand in `signoff/pending` with
 their figures.
 
