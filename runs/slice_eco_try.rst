@@ -148,6 +148,7 @@ flop's SE pin and then, after 772 markers at the end of its second pass, on
 the SI pin of ``u_reader.g_queue[4].g_word[3].word[49]_reg``, the same pin as
 in the first try. Each stop sends the script round again with the wires of
 the cell and its row neighbours taken off, and each round starts the router
-afresh (4,161 markers after the first pass of the third round). The third
-round was still running at this landing, so the ECO revision has no routed
-database and no sign-off run.
+afresh (4,161 markers after the first pass of the third round). A third
+stop, on ``u_free_list.g_link[126].link[6]_reg``, started a fourth round
+(4,917 markers after its first pass), which was still running at this
+landing, so the ECO revision has no routed database and no sign-off run.
