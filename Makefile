@@ -32,6 +32,7 @@ BLOCKS      ?= $(BLOCKS_$(DESIGN))
 BLOCK_VIEWS ?= $(BLOCK_VIEWS_$(DESIGN))
 SCAN_EXCLUDE ?= $(SCAN_EXCLUDE_$(DESIGN))
 LEVEL_INPUTS ?= $(LEVEL_INPUTS_$(DESIGN))
+CTS_INPUTS   ?= $(CTS_INPUTS_$(DESIGN))
 KEEP_REGS   ?= $(KEEP_REGS_$(DESIGN))
 SDC_FUNC    ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT   ?= constraints/$(DESIGN)_shift.sdc
@@ -154,7 +155,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(call run,4_place_image,$(PYTHON_EXE) flow/layout_image.py $(OUT)/reports/4_place.boxes $(OUT)/reports/4_place.png)
 
 $(STAMPS)/cts.hash: $(OUT)/4_place.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/cts.tcl)
+	$(call stamp,$< $(COMMON_INPUTS) flow/cts.tcl $(CTS_INPUTS))
 $(OUT)/5_cts.odb: $(STAMPS)/cts.hash
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 

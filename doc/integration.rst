@@ -9,20 +9,123 @@ Lusk-TDU Integration Notes
 about 405 by 487 um whose notch, the upper-right 195 by 237 um, is left to
 the binner and blocked on every layer. The exact outline follows the slice's
 final size and is given in the LEF view. The block contains eight hardened
-``tdu_slice`` instances and 40 SRAM macros. It is delivered in two revisions,
-the base and the late change (ECO), which share floorplan, pins, macros and
-clock tree.
+``tdu_slice`` instances and 40 SRAM macros.
 
-The ports, protocols and registers are specified in the Lusk-TDU Interface
-Specification. This document lists what the chip must supply and what its
-neighbours must do.
+The block is delivered in two revisions, the base and the late change. The
+late change is an ECO on the routed slice and the routed top, and the chip
+takes one revision or the other. The ports, protocols and registers are
+specified in the Lusk-TDU Interface Specification. This document lists what
+the chip must supply and what its neighbours must do, for both revisions.
 
-2. Clocks and resets
+2. Revisions
+============
+
+2.1 Differences
+---------------
+
+The late change raises the hold uncertainty and lowers the data-net
+transition limit. Floorplan, pins, macros and clock tree stay as they are,
+and at most 3% of each level's instances are added, resized or moved. Table 1
+gives the differences.
+
+.. table:: Table 1. Revisions
+
+   ===============================  ==========================  ==========================
+   Item                             Base                        Late change
+   ===============================  ==========================  ==========================
+   Slice revision                   ``tdu_slice``               ``tdu_slice_eco``
+   Top revision                     ``lusk_tdu``, with base     ``lusk_tdu_eco``, with
+                                    slices                      late-change slices
+   Hold uncertainty                 5 ps                        10 ps
+   Data-net transition limit        150 ps                      110 ps
+   Setup uncertainty, period        30 ps, 1.111 ns             30 ps, 1.111 ns
+   Clock-net transition limit       80 ps                       80 ps
+   Port budgets                     Table 8                     Table 8
+   Pins, outline, bumps, chains     as placed                   unchanged
+   Changed instances per level                                  at most 3%
+   Hold-buffer area per level                                   under 10% of cell area
+   ===============================  ==========================  ==========================
+
+Both revisions keep the cell names ``lusk_tdu`` and ``tdu_slice``, so a chip
+library holds one revision at a time. The GDS, netlist, Liberty and
+parasitics differ between the revisions. The late change keeps pins, outline
+and blockages, and the top's late change stops if the slice's abstract
+differs from the base slice's.
+
+2.2 Sign-off status
+-------------------
+
+Table 2 gives the latest sign-off run of each revision.
+
+.. table:: Table 2. Sign-off by revision
+
+   =================  ========  ==============================================
+   Revision           Run       Verdict
+   =================  ========  ==============================================
+   ``tdu_slice``      r5        SIGNOFF PASS, 28 checks passed, setup +43.2 ps
+                                and hold +2.6 ps at the worst corner
+   ``tdu_slice_eco``  none      not yet run
+   ``lusk_tdu``       19b       SIGNOFF FAIL, 25 checks passed and four
+                                failed, among them setup at four ``scan_out``
+                                outputs (-111.4 ps) and slew at three data
+                                pins (157.1 ps at SS), hold +9.4 ps
+   ``lusk_tdu_eco``   none      not yet run
+   =================  ========  ==============================================
+
+The late change of the slice was tried twice. Neither try finished its
+detailed route, so neither ECO revision has a routed layout or a sign-off
+run. A revision is signed off when its whole sign-off run reads SIGNOFF PASS
+and the project's own checks pass.
+
+2.3 Changed instances and hold buffers
+--------------------------------------
+
+The changed-instance count of an ECO revision is taken from its sign-off run,
+which compares its layout with the base's and counts the instances added,
+resized and moved. The share is that count over the base's placed instances.
+The hold-buffer share is the area of the hold repair's buffers over the
+level's cell area, from the project's checks. Table 3 gives the slice.
+
+.. table:: Table 3. Changed instances and hold buffers, ``tdu_slice``
+
+   =================  ===========================  ======================  =================
+   Revision           Changed instances            Hold buffers, share     Run
+                                                   of cell area
+   =================  ===========================  ======================  =================
+   ``tdu_slice``      none (base)                  4.4%                    r4
+   ``tdu_slice_eco``  not yet run                  not yet run             none
+   Limit              3% of the base's instances   under 10%
+   =================  ===========================  ======================  =================
+
+Run r5 routed run r4's clock-tree database again, and its project checks
+passed. Its own hold-buffer figure is not in its run record, so Table 3 gives
+run r4's. In the second try of the late change, on run r5, the ECO script
+counted 75 changed instances itself (59 added, 13 resized, 3 moved, 0.23% of
+32,595), 14 of them hold buffers. Its detailed route did not finish, so that
+count is the script's own and not sign-off's.
+
+Table 4 gives the top.
+
+.. table:: Table 4. Changed instances and hold buffers, ``lusk_tdu``
+
+   =================  ===========================  ======================  =================
+   Revision           Changed instances            Hold buffers, share     Run
+                                                   of cell area
+   =================  ===========================  ======================  =================
+   ``lusk_tdu``       none (base)                  4.3%                    19b
+   ``lusk_tdu_eco``   not yet run                  not yet run             none
+   Limit              3% of the base's instances   under 10%
+   =================  ===========================  ======================  =================
+
+3. Clocks and resets
 ====================
 
-Table 1 gives the clocks and resets that the chip must supply.
+3.1 Clocks
+----------
 
-.. table:: Table 1. Clocks and resets
+Table 5 gives the clocks and resets that the chip must supply.
+
+.. table:: Table 5. Clocks and resets
 
    ============  ===============  =================================================
    Pin           Supply           Conditions
@@ -37,25 +140,53 @@ Table 1 gives the clocks and resets that the chip must supply.
    ``scan_en``   0 in function    1 only in scan shift
    ============  ===============  =================================================
 
+The ``clk`` pin sits at the inside corner, and the block's clock tree starts
+there. It drives the top's own flip-flops and the eight slice clock pins. The
+insertion delay is given in the Liberty view of each revision, and the chip
+tree must be balanced to the view of the revision that it takes. The core
+clock's skew inside the block is limited to 100 ps across both levels, and
+run 19b read 77.7 ps at SS and 60.6 ps at FF on flat timing.
+
+The block is timed at the SS corner (0.63 V, 100 C) and, for hold, also at
+FF, with 5% OCV and the uncertainties of Table 1. Every input, the clocks
+included, is timed as driven by a ``BUFx2_ASAP7_75t_R``, and every output
+drives 10 fF. The port budgets of Table 8 count from the mean arrival of the
+clock at the block's own registers. The Liberty view's arcs count from the
+clock pin, so they include the insertion delay. The crossings between
+``pclk`` and ``clk`` are inside the block, and the chip needs no relation
+between the two clocks.
+
+3.2 Resets and ready outputs
+----------------------------
+
 Either reset may be asserted at any time, alone or with the other, and each
 may be released in any order after its minimum length. ``rst_n`` clears the
 whole core, including every record and reference in flight, so the binner and
-the engines must start afresh with it (sections 3 and 4). ``presetn`` clears
-only the APB side.
+the engines must start afresh with it (sections 4 and 5). ``presetn`` clears
+only the APB side. Both resets are asynchronous to the clocks and are released
+inside the block through reset synchronizers.
 
-Both resets are asynchronous to the clocks. Inside the block they gate
-``binP_ready``, ``engE_ready``, ``apb_ready`` and ``apb_irq`` directly, and the
-paths from the reset pins are bounded by 1.111 ns.
+No port accepts a transfer while the logic behind it is in reset. Table 6
+gives the outputs that the resets gate without a clock edge.
 
-The ``clk`` pin sits at the inside corner, and the block's clock tree starts
-there. Its insertion delay is given in the block's timing view, and the chip
-tree must be balanced to it.
+.. table:: Table 6. Outputs gated by a reset
 
-In scan shift both clocks run at 10 ns with ``scan_en`` at 1. The block has 18
-chains, listed in the Lusk-TDU Specification, section 3.5. Chains 0 to 16
-shift on ``clk`` and chain 17 on ``pclk``.
+   ==================================  ===========  ==========================================
+   Output                              Reset        Behaviour
+   ==================================  ===========  ==========================================
+   ``binP_ready``, ``engE_ready``      ``rst_n``    0 from the edge at which ``rst_n`` is
+                                                    asserted, 1 again at the third rising
+                                                    edge of ``clk`` after it rises
+   ``apb_ready``, ``apb_slverr``,      ``presetn``  0 from the edge at which ``presetn`` is
+   ``apb_rdata``, ``apb_irq``                       asserted
+   ==================================  ===========  ==========================================
 
-3. Engine obligations
+The paths from ``rst_n`` to these outputs and to its synchronizers are bounded
+by 1.111 ns. ``apb_irq`` also falls within 3 ``pclk`` cycles after a core reset
+clears the flags behind it. The effect of each reset alone is given in the
+Lusk-TDU Interface Specification, section 8.
+
+4. Engine obligations
 =====================
 
 Each engine must meet the rules below. They are stated in full in the Lusk-TDU
@@ -73,7 +204,7 @@ Interface Specification, section 4.
    back pressure, and pulse ``engE_credit`` once for each reference that
    leaves the buffer.
 
-4. Binner obligations
+5. Binner obligations
 =====================
 
 The binner must meet the rules below, stated in full in the Lusk-TDU
@@ -92,23 +223,24 @@ Each slice stores one batch in 128 blocks of 16 entries (Lusk-TDU Interface
 Specification, section 3.4). An entry that finds no free block is dropped and
 flagged, so the binner must size its batches to fit.
 
-5. Software obligations
+6. Software obligations
 =======================
 
 Software reads ``ERROR`` and the counters over APB and clears them. Setting
 ``CONTROL.drain_hold`` stops new drains from starting, and a running drain
 finishes. Every access must wait for ``apb_ready``.
 
-6. Physical
+7. Physical
 ===========
 
-6.1 Pins
+7.1 Pins
 --------
 
-Table 2 gives the pin sides. Pins on a horizontal edge are on M5 and pins on
-a vertical edge on M4, and the exact locations are in the LEF view.
+Table 7 gives the pin sides. Pins on a horizontal edge are on M5 and pins on
+a vertical edge on M4, and the exact locations are in the LEF view. Both
+revisions have the same pins.
 
-.. table:: Table 2. Pin sides
+.. table:: Table 7. Pin sides
 
    ===================================  ==========================================
    Pins                                 Place
@@ -124,10 +256,13 @@ a vertical edge on M4, and the exact locations are in the LEF view.
    ``apb_*``, ``pclk``, ``presetn``     north end of the west edge
    ===================================  ==========================================
 
-Table 3 gives the outside delays that the block's constraints assume. The chip
-must meet them at the pins.
+7.2 Port budgets
+----------------
 
-.. table:: Table 3. Port budgets
+Table 8 gives the outside delays that the block's constraints assume, in both
+revisions. The chip must meet them at the pins, counted as in section 3.1.
+
+.. table:: Table 8. Port budgets
 
    ===================================  ==================================
    Ports                                Outside the block, of 1.111 ns
@@ -141,45 +276,141 @@ must meet them at the pins.
    All ports in scan shift              4 ns of 10 ns
    ===================================  ==================================
 
-6.2 Layers and power
---------------------
+Every port that meets logic has a buffer beside its pin. The minimum outside
+delay is 0 on every port, so the chip may present an input at the clock edge.
+
+7.3 Layers, power grid and bumps
+--------------------------------
 
 The block routes signals on M2 to M7 and power on M1, M2 and M5 to M9, so it
 occupies every layer up to M9 inside the L. The notch holds no block metal.
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
-the slow corner. Its M8 and M9 mesh, 1.6 um straps of each rail every 5.2 um,
-is fed from 16 um bumps. Over each slot two rows of bumps stand 18 um above
-and below the slot's middle, with a VDD and a VSS bump on the slice's
-centre line, where the slice's supply straps carry its current, and further
-bumps every 36 um either side, 90 in all. Static IR sign-off takes the parts
-of the M9 straps under each bump as ideal sources, and allows 2% of the
-supply for the top's grid and 1% inside each slice. The chip must therefore
-feed every bump site, with its own drop counted outside the block's 3%. The
-top's power-grid stage writes the list of bump sites with the other build
-outputs (``power_sources.toml``).
+the slow corner. Each slice has its supply pins on its M6 straps, and the top
+joins them with M7 straps, two of each rail beside each slice's vertical
+centre line and one of each rail every 5.4 um elsewhere. Above them an M8 and
+M9 mesh, 1.6 um straps of each rail every 5.2 um, is fed from 16 um bumps.
+Over each slot two rows of bumps stand 18 um above and below the slot's
+middle, with a VDD and a VSS bump on the slice's centre line and further
+bumps every 36 um either side, the rails alternating as on a checkerboard.
+The plan has 90 bumps. The same grid and bumps serve both revisions.
 
-7. Hand-off views
+The top's supply pins are the parts of the M9 straps under each bump, and the
+top's LEF view carries them. The chip must feed every bump site. The top's
+power-grid stage also writes the list of source points, one for each M9
+strap under a bump, which the hand-off carries (section 9).
+
+7.4 IR-drop share
+-----------------
+
+The static drop limit of 3% per rail (18.9 mV at 0.63 V) is the block's own,
+from its bumps to its cells, and is divided between the levels because their
+drops add. The chip's drop up to the bumps is outside it. Table 9 gives the
+shares and the drops that sign-off measured.
+
+.. table:: Table 9. IR-drop shares
+
+   ===============  ==========================  ============================  ============================
+   Level            Share                       Base                          Late change
+   ===============  ==========================  ============================  ============================
+   ``tdu_slice``    1% (6.3 mV), from its M6    0.350% VDD, 0.365% VSS        not yet run
+                    pins                        (run r5)
+   ``lusk_tdu``     2% (12.6 mV), from the      0.832% VDD (5.24 mV at        not yet run
+                    bumps to slice pins and     ``u_slice0``), 0.799% VSS
+                    top cells                   (run 19b)
+   ===============  ==========================  ============================  ============================
+
+8. Scan
+=======
+
+The block has 18 scan chains, given in Table 10. Both clocks run at 10 ns in
+scan shift with ``scan_en`` at 1. No chain mixes clocks.
+
+.. table:: Table 10. Scan chains
+
+   ==============  ==============  ============================================
+   Chain           Shift clock     Contents
+   ==============  ==============  ============================================
+   2S, 2S+1        ``clk``         chains 0 and 1 of slice S, S = 0 to 7
+   16              ``clk``         the top's ``clk`` flip-flops
+   17              ``pclk``        the top's ``pclk`` flip-flops
+   ==============  ==============  ============================================
+
+Each link runs from a flip-flop's QN to the next one's SI, so the data inverts
+at every link. The order of each chain is in the chain reports of the
+hand-off. The top's report gives chains 16 and 17, and the slice's gives its
+two chains, which are the same in every slice. The late change stitches no
+chain, so both revisions have the same chains. The scan ports have no gate
+at their pins, so ``scan_out`` follows the last flip-flop of its chain in
+``func`` too. The synchronizer stages are on no chain.
+
+9. Hand-off views
 =================
 
-Table 4 lists the views, each built by make from a clean checkout for both
-revisions.
+9.1 Files
+---------
 
-.. table:: Table 4. Hand-off views
+``make views`` builds the views of both revisions of both levels and gathers
+each revision in ``build/handoff/REVISION``, where REVISION is ``tdu_slice``,
+``tdu_slice_eco``, ``lusk_tdu`` or ``lusk_tdu_eco``. Its parasitics come from
+the revision's sign-off run, so ``make signoff`` comes first, and it gathers
+the views as well. Table 11 lists the files, where CELL is ``tdu_slice`` or
+``lusk_tdu``.
 
-   =============  ==============================  =================================
-   View           Level                           Use
-   =============  ==============================  =================================
-   GDS            ``lusk_tdu`` with slices        chip assembly
-   LEF            ``lusk_tdu``, ``tdu_slice``     chip floorplan and routing
-   Liberty        ``lusk_tdu``, ``tdu_slice``     chip timing, SS and FF
-   Netlist        ``lusk_tdu``, ``tdu_slice``     chip simulation and equivalence
-   SPEF           ``lusk_tdu``, ``tdu_slice``     chip timing with parasitics
-   SDC            ``lusk_tdu``, ``func`` and      block constraints and budgets
-                  ``shift``
-   =============  ==============================  =================================
+.. table:: Table 11. Hand-off files of a revision
+
+   ==================================  =========================================  ====================================
+   File                                Content                                    Written by
+   ==================================  =========================================  ====================================
+   ``CELL.gds``                        layout, with the kit's cells and, at the   KLayout, from the final DEF of the
+                                       top, the slices of the same revision       finish stage or the ECO script
+   ``CELL.lef``                        abstract with pins, supply pins and every  OpenROAD ``write_abstract_lef``
+                                       used layer obstructed
+   ``CELL_SS.lib``, ``_TT``, ``_FF``   timing model for each corner               OpenROAD ``write_timing_model``, one
+                                                                                  corner to a session
+   ``CELL.v``                          netlist without taps, decap and fill       OpenROAD ``write_verilog``
+   ``CELL_SS.spef``, ``_TT``, ``_FF``  parasitics for each corner                 the sign-off run's extraction
+                                                                                  (section 9.2)
+   ``constraints/*.sdc``               constraints of ``func`` and ``shift``      the project
+   ``CELL_scan_chains.txt``            chain order                                the scan stitching of the base
+   ``lusk_tdu_power_sources.toml``     source points under the bumps, top only    the top's power-grid stage
+   ==================================  =========================================  ====================================
+
+The copy stops when the sign-off run in ``build/signoff/REVISION`` was not made
+on the revision's final database, or when a LEF or Liberty view is older than
+that database.
 
 The SRAM macros have typical-only views, derated by 10% in the block's
 timing, so every figure that rests on them, including the Liberty view's
-timing on SRAM paths, is an estimate. The ECO revision's changed-instance
-counts per level come with its scripts.
+timing on SRAM paths, is an estimate. The slice's Liberty views are written
+from its SDC without the driving cells, which the model would otherwise count
+into every arc at the clock pin. The top's SDC sets them in every session, so
+the top's views count a ``BUFx2_ASAP7_75t_R`` at each input.
+
+9.2 Parasitics
+--------------
+
+The SPEF files are the parasitics with which the revision's sign-off run
+timed it. The sign-off run extracts them from the final database with
+OpenROAD's extractor (OpenRCX), the kit's RC rules and its own via
+resistances, and writes a file for each corner. The ASAP7 kit has a single
+set of RC rules, so the three files hold one extraction. The files of slice
+run r5 and of top run 19b were compared. In each run the three were
+identical, and equal to the flow's own extraction of the final database
+apart from its date line. The flow's extraction is the one from which the
+Liberty views are written.
+
+A top's SPEF holds the top's own nets. Flat timing of the chip reads each
+level's netlist and SPEF, the slice's under each slice instance, as the
+project's flat timing check does.
+
+9.3 Constraints
+---------------
+
+The SDC files keep their paths under ``constraints/``, because a late-change
+SDC sources its base's by that path and changes only the hold uncertainty and
+the data-net transition limit. Read them from the revision's folder. The base
+SDC files source the sign-off command's own SDC procedures by their installed
+path, for the mean clock arrival from which each port budget counts (section
+3.1). Outside that installation the chip's timing must set the same budgets
+from the same reference.

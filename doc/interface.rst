@@ -58,9 +58,11 @@ share of the 1.111 ns period, in ``func``. In ``shift`` every port is held to
    ==========================  ===  =====  =======  =======================================
 
 ``scan_en`` must be 0 in ``func``. Scan chains 0 to 16 shift on ``clk`` and
-chain 17 on ``pclk``. Each ``scan_in`` bit is ANDed with ``scan_en`` at its
-pin before it enters its chain, and each ``scan_out`` bit is its chain's end
-ANDed with ``scan_en``, so ``scan_out`` reads 0 whenever ``scan_en`` is 0.
+chain 17 on ``pclk``. The scan ports have no gates. Each ``scan_in`` bit goes
+straight to its chain's first scan input, which its flip-flop selects only
+while ``scan_en`` is 1, and each ``scan_out`` bit follows the last flip-flop
+of its chain in every mode, so it toggles in ``func`` as well and carries no
+meaning there.
 
 3. Binner links
 ===============

@@ -189,8 +189,48 @@ puts "eco: $unrouted nets to route again"
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_eco.congestion.rpt
 global_connect
 
+# The router can stop on a pin without an access point (DRT-1231), also
+# on a cell that the repair left alone (the late change's routes on the
+# slice). The wires of every signal net on that cell and on the cells
+# beside it in its row are then taken off, and the route runs again.
 set_routing_layers -signal $bottom-$top -clock M4-$top
-detailed_route -output_drc $reports/6_eco.drc.rpt -droute_end_iter 64 -verbose 1
+set route_log $reports/6_eco.route.log
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set attempt 1} {1} {incr attempt} {
+  file delete $route_log
+  set route [list detailed_route -output_drc $reports/6_eco.drc.rpt -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} {
+    break
+  }
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
+    error $message
+  }
+  set inst [$block findInst $pin_owner]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set box [$inst getBBox]
+  set margin [expr {2 * $site_width}]
+  set unrouted 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+        [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  if {$unrouted == 0} {
+    error $message
+  }
+  puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
 

@@ -15,8 +15,8 @@ SCAN_EXCLUDE_lusk_tdu := *_sync.stage1_reg *.*_sync_reg
 # Registers of equal function that keep flops of their own (flow/synth.tcl)
 KEEP_REGS_lusk_tdu    := $(foreach s,0 1 2 3 4 5 6 7,g_slice_reset[$(s)].rst_q) \
   u_scheduler.ready_q u_link_rx0.ready_q u_link_rx1.ready_q
-LEVEL_INPUTS_lusk_tdu := flow/top_place_hook.tcl flow/top_scan_stitch.tcl flow/top_cts_hook.tcl \
-  flow/top_port_buffers.tcl
+LEVEL_INPUTS_lusk_tdu := flow/top_place_hook.tcl flow/top_scan_stitch.tcl flow/top_port_buffers.tcl
+CTS_INPUTS_lusk_tdu   := flow/top_cts_hook.tcl
 
 TOP_OUT   := build/lusk_tdu
 TOP_THREADS ?= 8

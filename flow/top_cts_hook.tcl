@@ -146,8 +146,12 @@ puts [format "top_cts_hook: latest slice %.1f ps, registers' mean %.1f ps after 
 # taken. In run 17's first tree a choice with no such bound put one leaf
 # 130 ps early, and in run 18 a bound of 60 um and 15 ps left 30 registers
 # at the south edge 130 ps late. Dummy loads drive nothing and stay.
+# A tree net takes at most one leaf a round, since its arrival is read
+# before the move: in run 20's first tree, 30 leaves went onto one net
+# at 649 ps in one round and their 284 registers then arrived at 842 ps,
+# 108 ps after the mean.
 set late_limit 20.0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set target [top_register_mean]
   lassign [core_tree] nets sinks
   set candidates {}
@@ -192,6 +196,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
     if {$best eq ""} continue
+    set candidates [lsearch -all -inline -not -exact $candidates $best]
     set iterm [sta::sta_to_db_pin $input]
     $iterm disconnect
     $iterm connect [sta::sta_to_db_net [lindex $best 0]]
