@@ -177,13 +177,37 @@ foreach inst [lsort -unique $loads] {
   }
 }
 
+# ECO_REROUTE=touched routes only the nets above again. In three rounds on
+# run r5 the router then stopped each time on a pin of an unchanged cell
+# without an access point (DRT-1231), each stop costing a new start of the
+# router. ECO_REROUTE=all (the default in flow/eco.mk) takes off the wires
+# of every signal net but the clock nets and routes them again from the
+# global routes, so that every pin gets its access points afresh; the
+# clock tree's wires stay as they are.
+set touched_count [dict size $touched]
+if {$::env(ECO_REROUTE) eq "all"} {
+  set kept_clock 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept_clock
+    }
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    dict set touched [$net getName] $net
+  }
+  puts "eco: $kept_clock clock nets keep their wires"
+  if {$kept_clock == 0} {
+    error "eco: no net is marked as a clock net, so the clock tree's wires would be taken off"
+  }
+} elseif {$::env(ECO_REROUTE) ne "touched"} {
+  error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', not touched or all"
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $touched_count nets touched by the change, [dict size $touched] nets to route again (ECO_REROUTE=$::env(ECO_REROUTE))"
 
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 global_connect

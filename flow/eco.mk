@@ -16,10 +16,14 @@ ECO_OUT         ?= build/tdu_slice_eco
 # the repair reads sign-off's own parasitics.
 ECO_SLEW_MARGIN ?= 3
 ECO_HOLD_MARGIN ?= 2
+# Which wires the ECO takes off before its detailed route: "touched" (the
+# changed nets and the other nets of their cells) or "all" signal nets
+# but the clock nets (eco/tdu_slice_eco.tcl gives the reason).
+ECO_REROUTE     ?= all
 
 ECO_ENV = $(FLOW_ENV) DESIGN=tdu_slice LEVEL=slice MACROS="$(MACROS_tdu_slice)" BLOCKS= \
   OUT=$(ECO_OUT) SDC=constraints/tdu_slice_eco_func.sdc SDC_SHIFT=constraints/tdu_slice_eco_shift.sdc \
-  BASE_PARASITICS=$(BASE_PARASITICS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+  BASE_PARASITICS=$(BASE_PARASITICS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE)
 
 # The ECO works on its own copy of the base's final database and only
 # reads the base folder, so the base still rebuilds exactly.
@@ -53,3 +57,76 @@ check-eco-changes-bad:
 	-$(PYTHON) scripts/check_eco_changes.py tests/cases/eco_changes_over.json tests/cases/eco_changes_base.json \
 	  > build/checks/tdu_slice_eco/bad/eco_changes.log 2>&1
 	$(call expect_failure,$@,build/checks/tdu_slice_eco/bad/eco_changes.log,eco_changes/changed)
+
+# ----------------------------------------------------------------------
+# Late change on a copy of the routed top level
+# ----------------------------------------------------------------------
+
+.PHONY: top-late-eco top-late-eco-views check-top-eco-changes
+
+# Base top, its sign-off parasitics, the ECO slice's views, and the top
+# ECO's own folder, which holds its copy of those views
+BASE_TOP            ?= build/lusk_tdu
+TOP_BASE_PARASITICS ?= build/signoff/lusk_tdu/parasitics
+SLICE_ECO_VIEWS     ?= $(ECO_OUT)
+TOP_ECO_OUT         ?= build/lusk_tdu_eco
+TOP_ECO_VIEWS       := $(TOP_ECO_OUT)/views
+# On run 19b's sign-off parasitics the repair at a 3% slew margin left
+# output nets of up to 116.8 ps, 6% left ten data pins and 8% none. Run 19b
+# also read hold at FF 7.3 ps worse in flat timing than on the slice's
+# view (+2.1 against +9.4 ps), so the top's ECO keeps that much margin.
+TOP_ECO_SLEW_MARGIN ?= 8
+TOP_ECO_HOLD_MARGIN ?= 8
+
+TOP_ECO_ENV = $(FLOW_ENV) DESIGN=lusk_tdu LEVEL=top MACROS= BLOCKS=tdu_slice BLOCK_VIEWS=$(TOP_ECO_VIEWS) \
+  OUT=$(TOP_ECO_OUT) NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7 \
+  SDC=constraints/lusk_tdu_eco_func.sdc SDC_SHIFT=constraints/lusk_tdu_eco_shift.sdc \
+  BASE_PARASITICS=$(TOP_BASE_PARASITICS) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+
+TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/tdu_slice,.lef _SS.lib _TT.lib _FF.lib .gds)
+
+# The ECO works on its own copy of the base's final database and only
+# reads the base folder, so the base still rebuilds exactly.
+top-late-eco: $(TOP_ECO_OUT)/7_final.odb
+
+$(TOP_ECO_OUT)/7_final.odb: $(BASE_TOP)/7_final.odb $(foreach corner,$(CORNERS),$(TOP_BASE_PARASITICS)/$(corner).spef) \
+                            eco/lusk_tdu_eco.tcl constraints/lusk_tdu_eco_func.sdc constraints/lusk_tdu_func.sdc \
+                            $(TOP_ECO_VIEW_FILES)
+	@mkdir -p $(TOP_ECO_OUT)/logs
+	cp $(BASE_TOP)/7_final.odb $(TOP_ECO_OUT)/base.odb
+	@echo "lusk_tdu_eco: eco on $(BASE_TOP), log $(TOP_ECO_OUT)/logs/eco.log"
+	@env $(TOP_ECO_ENV) openroad -no_init -exit eco/lusk_tdu_eco.tcl > $(TOP_ECO_OUT)/logs/eco.log 2>&1 || \
+	  { tail -40 $(TOP_ECO_OUT)/logs/eco.log; echo "lusk_tdu_eco: eco failed, log $(TOP_ECO_OUT)/logs/eco.log"; exit 1; }
+
+top-late-eco-views: $(TOP_ECO_OUT)/7_final.odb
+	@echo "lusk_tdu_eco: views, log $(TOP_ECO_OUT)/logs/views.log"
+	@env $(TOP_ECO_ENV) openroad -no_init -exit flow/views.tcl > $(TOP_ECO_OUT)/logs/views.log 2>&1 || \
+	  { tail -40 $(TOP_ECO_OUT)/logs/views.log; echo "lusk_tdu_eco: views failed, log $(TOP_ECO_OUT)/logs/views.log"; exit 1; }
+
+# ECO slice views, copied only when their content changes. The base
+# database holds the abstract of the slice that it was built with, so
+# the ECO slice's abstract must equal it.
+$(TOP_ECO_VIEWS)/tdu_slice.lef: FORCE
+	@test -f $(SLICE_ECO_VIEWS)/tdu_slice.lef || \
+	  { echo "lusk_tdu_eco: no $(SLICE_ECO_VIEWS)/tdu_slice.lef; run make slice-eco-views"; exit 1; }
+	@cmp -s $(SLICE_ECO_VIEWS)/tdu_slice.lef $(BASE_TOP)/views/tdu_slice.lef || \
+	  { echo "lusk_tdu_eco: the ECO slice's abstract differs from the base top's $(BASE_TOP)/views/tdu_slice.lef"; exit 1; }
+	@mkdir -p $(TOP_ECO_VIEWS)
+	@cmp -s $(SLICE_ECO_VIEWS)/tdu_slice.lef $@ || cp $(SLICE_ECO_VIEWS)/tdu_slice.lef $@
+
+$(TOP_ECO_VIEWS)/tdu_slice_%.lib: FORCE
+	@test -f $(SLICE_ECO_VIEWS)/tdu_slice_$*.lib || \
+	  { echo "lusk_tdu_eco: no $(SLICE_ECO_VIEWS)/tdu_slice_$*.lib; run make slice-eco-views"; exit 1; }
+	@mkdir -p $(TOP_ECO_VIEWS)
+	@cmp -s $(SLICE_ECO_VIEWS)/tdu_slice_$*.lib $@ || cp $(SLICE_ECO_VIEWS)/tdu_slice_$*.lib $@
+
+$(TOP_ECO_VIEWS)/tdu_slice.gds: FORCE
+	@test -f $(SLICE_ECO_VIEWS)/final.gds || \
+	  { echo "lusk_tdu_eco: no $(SLICE_ECO_VIEWS)/final.gds; run make slice-eco"; exit 1; }
+	@mkdir -p $(TOP_ECO_VIEWS)
+	@cmp -s $(SLICE_ECO_VIEWS)/final.gds $@ || cp $(SLICE_ECO_VIEWS)/final.gds $@
+
+# Changed instances of the top against the specification's 3%, from
+# sign-off's frozen figures of both revisions
+check-top-eco-changes:
+	$(PYTHON) scripts/check_eco_changes.py build/signoff/lusk_tdu_eco/report.json build/signoff/lusk_tdu/report.json
