@@ -110,10 +110,13 @@ if {$blocks ne ""} {
 
 # The scan enable tree is constant in the flow's SDC, so only a repair
 # with scan_en free sees its slew: run 19 read 152 ps at seven scan enable
-# pins at global route.
+# pins at global route. The margin of 25% (112.5 ps on extracted wires)
+# leaves the late change's 110 ps limit within reach: on run 19b, routed
+# without this stage, the late change needed 564 buffers and 117 resized
+# cells (2.06% of the top's instances against 3%), mostly for slew.
 if {$blocks ne ""} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 5
+  repair_design -slew_margin 25 -cap_margin 5
   read_sdc $::env(SDC)
 }
 
