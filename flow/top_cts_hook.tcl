@@ -212,12 +212,137 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # ----------------------------------------------------------------------
+# Late subtrees
+# ----------------------------------------------------------------------
+
+# A late subtree is a tree net whose registers below all arrive more than
+# the late limit after the mean. In run 20's second tree, 85 registers at
+# the south edge arrived 113 ps late below a chain of three repeaters
+# that repair_clock_nets strung from y = 130 um down the column gap, and no
+# leaf of theirs had a tree net of the right arrival within 150 um. The
+# highest late net of such a subtree is moved instead, by the same rule
+# as a leaf, onto a net outside the subtree within 200 um. Only subtrees
+# 40 ps late or more move, in two rounds: with the leaves' 20 ps and three
+# rounds, run 20's third tree moved 87 subtrees, each move loading its new
+# net, and its registers spread from 658 to 799 ps.
+set subtree_limit 40.0
+proc tree_parents {} {
+  set parents [dict create]
+  set pending [list [get_nets clk]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {![regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} continue
+      set out [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$out eq "" || $out eq "NULL"} continue
+      dict set parents [get_full_name $out] [get_full_name $net]
+      lappend pending $out
+    }
+  }
+  return $parents
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set target [top_register_mean]
+  lassign [core_tree] nets sinks
+  set parents [tree_parents]
+  # Earliest and mean arrival of the registers below each net
+  set earliest [dict create]
+  set sum [dict create]
+  set count [dict create]
+  foreach sink $sinks {
+    if {[string match u_slice* [get_full_name $sink]]} continue
+    set time [get_property $sink arrival_max_rise]
+    set net [get_full_name [get_nets -of_objects $sink]]
+    while {$net ne ""} {
+      if {![dict exists $earliest $net] || $time < [dict get $earliest $net]} {
+        dict set earliest $net $time
+      }
+      dict incr count $net
+      dict set sum $net [expr {[expr {[dict exists $sum $net] ? [dict get $sum $net] : 0.0}] + $time}]
+      set net [expr {[dict exists $parents $net] ? [dict get $parents $net] : ""}]
+    }
+  }
+  set late [dict create]
+  dict for {net time} $earliest {
+    if {$time - $target > $subtree_limit} {
+      dict set late $net 1
+    }
+  }
+  set candidates {}
+  foreach item $nets {
+    lassign $item net gate
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || $gate ne ""} continue
+    lappend candidates [list $net [get_property $driver arrival_max_rise] {*}[pin_xy $driver]]
+  }
+  set moved 0
+  foreach item $nets {
+    lassign $item net gate
+    if {$net eq "NULL"} continue
+    set name [get_full_name $net]
+    if {$gate ne "" || ![dict exists $late $name]} continue
+    set parent [expr {[dict exists $parents $name] ? [dict get $parents $name] : ""}]
+    if {$parent ne "" && [dict exists $late $parent]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    set head [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $head ref_name]]} continue
+    set error [expr {[dict get $sum $name] / [dict get $count $name] - $target}]
+    set input [get_pins -of_objects $head -filter "direction == input"]
+    set wanted [expr {[get_property $input arrival_max_rise] - $error}]
+    lassign [pin_xy $input] x y
+    set best ""
+    set best_cost 1e18
+    foreach candidate $candidates {
+      lassign $candidate other time other_x other_y
+      set other_name [get_full_name $other]
+      # Not the net itself nor one below it
+      set below 0
+      for {set up $other_name} {$up ne ""} {set up [expr {[dict exists $parents $up] ? [dict get $parents $up] : ""}]} {
+        if {$up eq $name} {
+          set below 1
+          break
+        }
+      }
+      if {$below || $other_name eq $parent} continue
+      set distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+      set miss [expr {abs($time + 0.3 * $distance - $wanted)}]
+      if {$distance > 200.0 || $miss > min(40.0, $error / 2)} continue
+      set cost [expr {$miss + 0.1 * $distance}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      puts [format "top_cts_hook: subtree %s %.1f ps late, %d registers, no net within reach" \
+        $name $error [dict get $count $name]]
+      continue
+    }
+    set candidates [lsearch -all -inline -not -exact $candidates $best]
+    set iterm [sta::sta_to_db_pin $input]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net [lindex $best 0]]
+    puts [format "top_cts_hook: subtree %s %.1f ps late, %d registers, %s moved onto %s (%.1f ps)" \
+      $name $error [dict get $count $name] [get_full_name $head] [get_full_name [lindex $best 0]] [lindex $best 1]]
+    incr moved
+  }
+  set removed [remove_dead_buffers]
+  estimate_parasitics -placement
+  puts [format "top_cts_hook: round %d, registers' mean %.1f ps, %d late subtrees moved, %d repeaters removed" \
+    $round $target $moved $removed]
+  if {$moved == 0} break
+}
+
+# ----------------------------------------------------------------------
 # Early leaves
 # ----------------------------------------------------------------------
 
 set early_limit 12.0
 set early_delays 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set target [top_register_mean]
   lassign [core_tree] nets sinks
   set padded 0
