@@ -252,5 +252,23 @@ tools' lines and the figures before and after.
      - The scan chains' output paths from the far slices to the south edge
        miss the 550 ps port budget in ``func`` (-111.4 ps at
        ``scan_out[14]``).
-     - Open: repeaters sized for the path, or a proved exception.
-     - Top run 19b, sign-off (slack, pending).
+     - The ports' 500 and 550 ps budgets bind from placement on, and the
+       repair stage on the routed database repairs them with extracted
+       wires.
+     - Top run 20, sign-off (slack).
+   * - P8
+     - The tree balancing moved up to 30 late leaves onto one tree net in a
+       round, read before the moves, and 284 registers at the south edge
+       then arrived 108 ps after the mean (run 20's first tree). Where no
+       leaf had a net of the right arrival within reach, 85 registers stayed
+       113 ps late below a chain of clock-wire repeaters.
+     - A tree net takes one moved leaf a round; a subtree 40 ps late or more
+       moves whole; five rounds of early-leaf delay.
+     - Top run 20, flat timing (skew).
+   * - P9
+     - The late change's detailed route stopped three times on pins of
+       unchanged cells without access points (DRT-1231) when only the
+       touched nets were routed again.
+     - The slice's ECO routes every signal net but the clock's again from
+       the global routes.
+     - ECO revision of the slice, whole sign-off.

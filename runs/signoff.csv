@@ -30,3 +30,18 @@ tdu_slice,setup_slack_ns,0.043152
 tdu_slice,synth_cells,27089
 tdu_slice,timed_endpoints,25860
 tdu_slice,wire_length_um,200076
+tdu_slice_eco,bench_bin_stall_cycles,0
+tdu_slice_eco,bench_drain_refs_per_cycle,7.946
+tdu_slice_eco,bench_first_ref_cycles,9
+tdu_slice_eco,cell_area_um2,4950.36
+tdu_slice_eco,core_area_um2,13887.6
+tdu_slice_eco,die_area_um2,15055.9
+tdu_slice_eco,excepted_endpoints,0
+tdu_slice_eco,exceptions,2
+tdu_slice_eco,hold_slack_ns,0.001596
+tdu_slice_eco,period_ns,1.111
+tdu_slice_eco,power_mw,33.8015
+tdu_slice_eco,setup_slack_ns,0.05161
+tdu_slice_eco,synth_cells,27089
+tdu_slice_eco,timed_endpoints,25860
+tdu_slice_eco,wire_length_um,199815

@@ -152,3 +152,42 @@ afresh (4,161 markers after the first pass of the third round). A third
 stop, on ``u_free_list.g_link[126].link[6]_reg``, started a fourth round
 (4,917 markers after its first pass), which was still running at this
 landing, so the ECO revision has no routed database and no sign-off run.
+
+Third try, on run r5: every signal net routed again
+===================================================
+
+Each of the three stops above came on a pin of a cell that the change had
+left alone, and each new round cost a fresh start of the router. The third
+try takes the wires off every signal net but the clock nets before its
+detailed route and routes them again from the global routes, so that every
+pin gets its access points afresh (``ECO_REROUTE=all``, the default in
+``flow/eco.mk`` since). The clock tree keeps its wires. The repair is the
+second try's, with the same margins, on the same base and parasitics::
+
+   make -o build/tdu_slice/7_final.odb slice-eco BASE=build/tdu_slice \
+     ECO_OUT=build/tdu_slice_eco BASE_PARASITICS=build/signoff/tdu_slice/parasitics NUM_THREADS=4
+
+::
+
+   eco: 59 added, 13 resized, 0 removed, 3 moved
+   eco: 1753 clock nets keep their wires
+   eco: 1861 nets touched by the change, 30707 nets to route again (ECO_REROUTE=all)
+   [INFO DRT-0199]   Number of violations = 10909.
+   [INFO DRT-0199]   Number of violations = 1542.
+   [INFO DRT-0199]   Number of violations = 1143.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 violations after detailed routing
+   eco_final
+   SS     slew nets    0 pins    0  hold endpoints short    0  setup WNS    51.6  hold WNS   10.8 ps
+   FF     slew nets    0 pins    0  hold endpoints short    0  setup WNS   338.8  hold WNS    1.6 ps
+   clock slew: 10916 pins, worst 68.3 ps, 0 over 80 ps
+
+No pin stopped the router. The detailed route took 1 hour 49 minutes on 4
+threads (7 hours of processor time), about as long as the base's own route,
+and the whole ECO 1 hour 54 minutes. The figures above are the flow's own
+extraction of the ECO layout. The abstract written from it differs from the
+base's only in its obstruction box, whose lower edge moved from 0.256 to
+0.211 um inside the outline; pins, size and site are the same.
