@@ -173,7 +173,11 @@ $(STAMPS)/eco.hash: $(OUT)/6_route.odb FORCE
 $(OUT)/6_eco.odb: $(STAMPS)/eco.hash
 	$(call run,6_eco,$(OPENROAD) flow/eco.tcl)
 
-$(STAMPS)/finish.hash: $(ROUTED_DB) FORCE
+# Expanded again once flow/top.mk has set the level's blocks: read at this
+# line, ROUTED_DB named 6_route.odb for the top too, and run 20's finish
+# started without its repair stage.
+.SECONDEXPANSION:
+$(STAMPS)/finish.hash: $$(ROUTED_DB) FORCE
 	$(call stamp,$< $(COMMON_INPUTS) flow/finish.tcl $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).gds))
 $(OUT)/7_final.odb: $(STAMPS)/finish.hash
 	$(call run,7_finish,$(OPENROAD) flow/finish.tcl)
