@@ -26,6 +26,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Pins of each net before the repair
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 # Wires count by their extraction; a net that the repair makes or changes
 # is estimated from its placement.
 estimate_parasitics -placement
@@ -179,6 +191,21 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+# A removed buffer joins its two nets into one that keeps its wires and
+# its name, and a kept cell can move to another net: run 20's first repair
+# stage left net18067 with its old wire, open at the load that the removal
+# had given it (sign-off: no parasitics at that pin, 403 ps of slew behind
+# it). Every net whose pins changed is routed again.
+set rejoined 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr rejoined
+  }
+}
+puts "eco: $rejoined nets with changed pins on unchanged cells"
 set unrouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
