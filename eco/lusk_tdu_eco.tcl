@@ -195,12 +195,27 @@ foreach net [$block getNets] {
 # (DRT-1231 in the slice's ECO). Every signal net of such a cell but its
 # clock is therefore routed again too. The slices are left out, since
 # each has hundreds of pins.
+# On a slice, only the nets at pins that changed are taken, since the
+# repair can join a slice pin's net to another through a removed buffer
+# (run 20's first repair stage left such a joined net open).
 set rewired 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [[$inst getMaster] isBlock]} continue
+  if {![dict exists $before $name]} continue
   if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   if {[signal_nets $inst] eq [dict get $pins_before $name]} continue
+  if {[[$inst getMaster] isBlock]} {
+    set old_nets [dict get $pins_before $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne [$net getName]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    continue
+  }
   incr rewired
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

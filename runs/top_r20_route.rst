@@ -1,0 +1,99 @@
+=====================================================
+lusk_tdu, run 20: the committed flow from synthesis
+=====================================================
+
+Run 20 is the top built by make alone from synthesis to GDS, on slice run
+r5's views and GDS: ``make top-finish TOP_THREADS=10`` in ``build/lusk_tdu``.
+It is the first top whose placement and tree see the scan ports' 500 and
+550 ps budgets, and the first whose repair stage on the routed database ran
+as make runs it. Three trees were built and read before the one that was
+routed (below), each by restarting the tree stage.
+
+1. Changes from run 19
+======================
+
+.. list-table:: Table 1. Changes and what they answer
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Answers
+   * - The functional SDC's scan port budgets of 500 and 550 ps from
+       placement on, and setup from ``scan_in`` false with its proof
+     - run 19b's four ``scan_out`` outputs at -111.4 ps, placed and routed
+       against 100 ps budgets
+   * - The tree hook moves one leaf a round onto a tree net, moves late
+       subtrees whole and delays early leaves for five rounds
+     - run 20's first two trees (section 2)
+   * - The repair stage repairs on placement estimates and routes globally
+       once after; it upsizes clock drivers whose loads see over 75 ps, and
+       its slew margin is 25%
+     - run 19's GRT-0703 stops; 26 clock leaf inputs at 123.5 ps; the late
+       change's 3%
+   * - The finish stage's prerequisite is expanded after the level's blocks
+       are known
+     - run 20's finish first started from ``6_route.odb`` without the repair
+       stage (ORD-0007 on ``6_eco.odb``)
+
+2. Clock tree
+=============
+
+The first tree moved 38 late leaves in one round, up to 30 of them onto the
+same tree net, whose arrival had been read before the moves::
+
+   top_cts_hook: leaf clkbuf_leaf_498_clk_regs 62.6 ps late, moved onto clknet_6_53_0_clk_regs (649.1 ps)
+   top_cts_hook: round 1, registers' mean 707.5 ps, 38 late leaves moved, 13 repeaters removed
+   top_cts_hook: top registers 716.9 to 843.3 ps, slices 730.7 to 744.7 ps with their internal mean
+
+The 284 registers behind those leaves (the engine output registers at the
+south edge, x = 217 um) arrived at 842 ps, 108 ps after the mean. The hook
+now lets a tree net take one leaf a round, for up to six rounds. In the
+second tree 85 registers stayed at 835 ps behind three repeaters that
+``repair_clock_nets`` had strung from y = 130 um down the column gap, since
+no leaf of theirs had a net of the right arrival within 150 um::
+
+   clknet_6_53_0_clk_regs  BUFx12_ASAP7_75t_L   drv 659.7 load 669.9  drv@(207,130) load@(208,105)
+   net19547                BUFx3_ASAP7_75t_SL   drv 712.7 load 722.2  drv@(208,105) load@(209,82)
+   net19546                BUFx6f_ASAP7_75t_L   drv 759.4 load 765.6  drv@(210,82)  load@(212,39)
+   net19545                BUFx12f_ASAP7_75t_SL drv 787.2 load 796.9  drv@(212,39)  load@(218,3)
+   clknet_leaf_496_clk_regs BUFx8_ASAP7_75t_L   drv 834.7 load 835.3  drv@(218,3)   load@(218,0)
+
+The hook now moves a whole subtree whose registers are all late, from its
+highest late net, by the same rule as a leaf within 200 um. With a 20 ps
+limit and three rounds (the third tree) it moved 87 subtrees and spread the
+top's registers from 658.0 to 799.1 ps; with 40 ps and two rounds, and five
+rounds of early-leaf delay, the fourth tree read::
+
+   top_cts_hook: top registers' mean arrival 746.2 ps, slice internal mean 294.2 ps
+   top_cts_hook: top registers 705.8 to 803.7 ps, slices 739.1 to 759.1 ps with their internal mean
+
+After the tree stage's own repair and legalization, the top's registers
+arrived from 703.5 to 784.9 ps at SS with placement parasitics (4,325
+clock pins, mean 740.5 ps).
+
+The moved subtrees and leaves hang on long tree wires, which routing showed:
+20 clock pins over 80 ps after the detailed route, worst 158.6 ps at
+``clkbuf_leaf_504_clk_regs/A``. The repair stage upsized 16 of their
+drivers (section 3).
+
+3. Routing and the repair stage
+===============================
+
+.. list-table:: Table 2. Run 20 by stage, SS setup and hold at SS / FF (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+   * - Placement (ideal clocks)
+     - -81.1 (est.), ``scan_out[12]``
+     - n/a
+   * - Clock tree, repaired
+     - -24.9 (est.)
+     - +30.7 / +17.4 (est.)
+   * - Global route, repaired
+     - +5.9 (GR est.)
+     - +37.0 / +20.0 (GR est.)
+   * - Detailed route, extracted
+     - -15.4, ``scan_out[5]``
+     - +22.7 / -2.6
