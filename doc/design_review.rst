@@ -272,3 +272,16 @@ tools' lines and the figures before and after.
      - The slice's ECO routes every signal net but the clock's again from
        the global routes.
      - ECO revision of the slice, whole sign-off.
+   * - P10
+     - The repair stage on the routed top removed a buffer, whose load then
+       joined a net that kept its old wire: one net open at a buffer input
+       (sign-off's LVS and parasitics items, 403 ps of slew behind it).
+     - Every net whose pins changed is routed again, in the repair stage and
+       in the top's late change.
+     - Top run 20, sign-off (lvs, parasitics, electrical).
+   * - P11
+     - Clock pins up to 128.3 ps at the ends of long tree wires left by the
+       tree's balancing, which a stronger driver did not mend.
+     - Loads over 75 ps go behind a repeater halfway to them, after the
+       driver upsizing.
+     - Top run 20, ``make checks`` (clock slew).

@@ -96,39 +96,12 @@ if {$clock_fixes} {
   }
 }
 
-# A stronger driver does not mend a long tree wire: after the swaps, run 20
-# still read 11 clock pins over 80 ps, up to 128.3 ps, at leaves that the
-# tree's balancing had moved onto nets 100 to 200 um away. The loads that
-# still see more than 75 ps go behind a repeater halfway from the driver
-# to their centre, in two passes.
-set clock_repeaters 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set sta_net [get_nets -quiet [$net getName]]
-  if {[llength $sta_net] != 1} continue
-  set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
-  if {![llength $driver]} continue
-  set slow [lsearch -all -inline -not -exact [lmap load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-    expr {[get_property $load slew_max] > 75.0 ? $load : ""}
-  }] ""]
-  if {![llength $slow]} continue
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set xs [lmap load $slow {lindex [[sta::sta_to_db_pin $load] getAvgXY] 1}]
-  set ys [lmap load $slow {lindex [[sta::sta_to_db_pin $load] getAvgXY] 2}]
-  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0}]
-  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0}]
-  set dbu [$block getDefUnits]
-  set name eco_clock_repeater_$clock_repeaters
-  insert_buffer -buffer_cell $clock_driver -net $sta_net -load_pins $slow \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name $name -net_name $name
-  [sta::sta_to_db_net [get_nets -of_objects [lindex $slow 0]]] setSigType CLOCK
-  puts [format "eco: clock net %s, %d loads over 75 ps behind repeater %s" [$net getName] [llength $slow] $name]
-  incr clock_repeaters
-}
-}
-puts "eco: $clock_repeaters clock repeaters"
+# Run 20 also tried a repeater halfway to every clock load still over
+# 75 ps after the swaps (13 repeaters): the routed database then read one
+# pin at 109.9 ps, but the engine output registers, whose slow leaves had
+# been sped up, came 58 ps before the mean (port skew over its 55.6 ps),
+# hold at FF -2.3 ps, and a data net detoured round the new cells at the
+# south edge read 369 ps. The repeaters were taken out again.
 
 # The global route of the changed nets
 set_routing_layers -signal $bottom-$top -clock M4-$top
