@@ -282,6 +282,8 @@ tools' lines and the figures before and after.
    * - P11
      - Clock pins up to 128.3 ps at the ends of long tree wires left by the
        tree's balancing, which a stronger driver did not mend.
-     - Loads over 75 ps go behind a repeater halfway to them, after the
-       driver upsizing.
-     - Top run 20, ``make checks`` (clock slew).
+     - Open. Driver upsizing took 20 pins (158.6 ps) to 11 (128.3 ps). A
+       repeater halfway to each slow load took them to one pin (109.9 ps)
+       but moved the engine output registers 58 ps before the mean (port
+       skew) and was taken out again.
+     - Top run 20, ``make checks`` (clock slew, failing).
