@@ -187,3 +187,21 @@ column.
      - 772 after the second pass
      - n/a
      - `slice_eco_try.rst`
+   * - tdu_slice (ECO revision)
+     - GDS, every signal net routed again, whole sign-off PASS
+     - +51.6
+     - 0
+     - +1.6 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,950.4
+     - `slice_eco_try.rst`
+   * - lusk_tdu
+     - GDS, run 20 (make alone), whole sign-off (see its record)
+     - +10.7
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,798.9
+     - `top_r20_route.rst`

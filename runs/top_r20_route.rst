@@ -97,3 +97,60 @@ drivers (section 3).
    * - Detailed route, extracted
      - -15.4, ``scan_out[5]``
      - +22.7 / -2.6
+
+The repair stage ran three times on the same routed database (each by
+make, after a change to ``eco.tcl``); the third is run 20's layout.
+
+.. list-table:: Table 3. The repair stage's three runs on run 20's route
+   :header-rows: 1
+
+   * - Run of the stage
+     - Changes made
+     - Extracted SS setup / FF hold (ps)
+     - What sign-off or the checks read
+   * - First
+     - 16 clock drivers upsized to BUFx16f, 133 slew buffers, 96 hold
+       buffers, one buffer removed; 985 nets routed again
+     - +10.7 / +4.5
+     - ``net18067`` open at ``place13831/A``: the removed buffer's load had
+       joined a net that kept its old wire (lvs, parasitics, 403 ps of
+       slew behind it); clock slew 11 pins, 128.3 ps; flat skew 99.4 ps
+   * - Second, every net whose pins changed routed again, and a clock
+       repeater halfway to each load still over 75 ps
+     - as the first, and 13 clock repeaters; 1,073 nets routed again
+     - +2.7 / -2.3
+     - clock slew one pin, 109.9 ps; engine output registers 58 ps before
+       the mean (port skew over 55.6 ps); hold -2.3 ps at FF on
+       ``u_xbar.select_pointer[53]_reg``, whose capture clock came 105 ps
+       late; a data net detoured round the new cells at the south edge,
+       369 ps at ``_22672_/A``
+   * - Third, the repeaters taken out again
+     - see section 4
+     - see section 4
+     - see section 4
+
+4. The repair stage as kept
+===========================
+
+The third run of the stage is the first with the repeaters taken out and
+every net whose pins changed routed again. It upsized 16 clock drivers,
+inserted 133 slew buffers and 96 hold buffers, resized 11 cells, removed
+one buffer and routed 986 nets again (one of them for its changed pins).
+Its detailed route took 34.5 minutes on 10 threads (peak 20.8 GB) and ended
+with no violation::
+
+   eco: 1 nets with changed pins on unchanged cells
+   eco: 986 nets to route again
+   eco: 0 violations after detailed routing
+   timing       SS setup WNS 10.7 TNS 0.0 hold WNS 17.4 TNS 0.0 ps
+   timing       FF setup WNS 206.0 TNS 0.0 hold WNS 4.5 TNS 0.0 ps
+   clock network pins 7906, worst slew 128.3 ps at SS, 11 over 80 ps
+
+The finish stage filled the rows and wrote the GDS with slice run r5's
+layout (948 cells, 35,656 instances in the top without fill).
+
+One net still breaks the slew limit. The repair stage routed ``_00977_``
+(from ``eng3_ref_data[0]_reg`` at the south edge to four loads, one of them
+70 um north) again after its repair, and its new route reads 403 ps at SS
+at ``_22555_/A``; the stage times its changed nets on placement estimates
+only. The late change repairs it on the extracted wire.

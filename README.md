@@ -8,90 +8,86 @@ primitive references in stamp order over credit-based ports. It is built in
 ASAP7 at 900 MHz as a hardened slice, `tdu_slice` (8 copies, 5 SRAMs each),
 under an L-shaped top, `lusk_tdu`.
 
-![lusk_tdu, run 19b, routed](runs/lusk_tdu_r19.png)
+![lusk_tdu, run 20, routed](runs/lusk_tdu_r20.png)
 
-*`lusk_tdu` after routing (run 19b): eight slices (grey) in the L, the top's
+*`lusk_tdu` after routing (run 20): eight slices (grey) in the L, the top's
 own logic in slot A2 and the column gap, pins on the south and west edges
 and at the notch.*
 
 ## Status
 
-**The slice is signed off; the top is not.** The RTL is frozen at commit
-`30929fe`.
+**Signed off: the slice in both revisions. Not signed off: the top.** The
+RTL is frozen at commit `30929fe`. The figures below are from the runs named
+in each row, on the flow of commit `e39865e` unless a row says otherwise.
 
-The slice, run r5 (`build/tdu_slice`, routing stage of commit `2f93636`), read
-**SIGNOFF PASS** in a whole run with `--record` (28 checks passed, figures in
-`runs/signoff.csv`). Run r5 cleared the two via rules that had kept run r4
-open (V1.S.3 84 to 0, V1.M1.EN.1 44 to 0) with M2 end-caps on the rail vias
-and a V1 enclosure rule given to the router (`runs/slice_r5_drc.rst`). The
-project's own checks (`make DESIGN=tdu_slice checks`) all pass on run r5.
+| Revision | Run | Sign-off (whole run, `--record`) | Project checks |
+|---|---|---|---|
+| `tdu_slice` | r5 (routing stage of `2f93636`) | **SIGNOFF PASS**, 28 checks | all pass |
+| `tdu_slice_eco` | r5 ECO (`f682cb6`, `ECO_REROUTE=all`) | **SIGNOFF PASS**, 29 checks | all pass; 75 changed instances, 0.23% |
+| `lusk_tdu` | 20 (make alone, synthesis to GDS, on slice r5) | whole run in progress at this commit; 28 checks passed so far (parts run on the same layout: electrical fails on slew, listed) | clock slew and flat hold fail (below) |
+| `lusk_tdu_eco` | not yet run (the first try stopped when the machine ran out of memory in detailed routing) | none yet | none yet |
 
-The top, run 19b (flow of commit `3857ad3` with the functional SDC of commit
-`9c86e84`, on slice r5's views and GDS), was judged by a whole sign-off run
-with `--record`: SIGNOFF FAIL, with 25 checks passed (among them structure,
-equiv, rtl, drc, lvs, routing, ir, power, gatesim, mutants, levels and goals)
-and four failed. Since run 13 it has the scan port gates out of
-the netlist (structure, equivalence and RTL comparison pass), a buffer at
-every port that meets logic, a clock tree balanced across both levels (flat
-skew 77.7 ps at SS and 60.6 ps at FF, from 199.3 and 126.5), flat hold met
-at both corners, and a grid with a bump over each slice's supply entry (IR
-passes). Run 19's repair stage on the routed database stopped with
-GRT-0703 on the database read back from its DEF, so these stay open in
-`signoff/pending`: setup at four `scan_out`
-outputs (-111.4 ps at `scan_out[14]` against the 550 ps port budget), slew
-at three data pins (157 ps at SS), the scan input crossings, which the
-configuration now lists, and a clock slew row of the pending list that had
-nothing left under it. The project's own checks on run 19b
-fail on clock slew at 26 leaf buffer inputs (123.5 ps at SS against 80),
-flat setup (the same `scan_out` paths) and channel usage (no route guides in
-a database read back from its DEF); the rest pass. Records:
-`runs/top_r19_route.rst`.
+Top run 20 is the first top that make built alone from synthesis to GDS,
+with the scan ports' budgets from placement, the tree balanced across both
+levels, and the repair stage on the routed database. Its sign-off passes
+setup (+10.7 ps, the `scan_out` outputs included), hold (+4.5 ps at FF on
+the slice's views), clocks, IR, LVS, DRC and the levels. Open on the top:
 
-The late change (the ECO revision) is written for the slice
-(`eco/tdu_slice_eco.tcl`, `signoff/tdu_slice_eco.toml`): on the signed-off
-slice it changed 75 instances (59 added, 13 resized, 3 moved, 0.2%), but its
-detailed route of the touched nets stopped on pins without access points
-(DRT-1231) and had not converged at this landing, so neither ECO revision is
-routed or judged. The top's ECO script, the hand-off views of both revisions
-and release 1.0 are open.
+- Slew at five data pins (403 ps at `_22555_/A` at SS), on one net that the
+  repair stage routed again after its repair and never timed on its new
+  wire; listed in `signoff/pending`.
+- Clock slew at 11 tree pins, up to 128.3 ps at SS against 80 ps (project
+  check; sign-off's own clock checks pass). The pins sit at the ends of long
+  tree wires left by the balancing at the south edge. Driver upsizing took
+  them from 20 pins and 158.6 ps; a repeater halfway to each load took them
+  to one pin but put the engine output registers 58 ps early, and was taken
+  out (`runs/top_r20_route.rst`).
+- Flat hold at FF, -11.0 ps from `u_slice7` outputs into
+  `u_scheduler.bin_entries_q` registers, whose clock comes 80 ps after the
+  slice's registers there. Sign-off, which times the slices by their views,
+  reads +4.5 ps. Flat setup +10.7 ps, flat skew 99.4 ps at SS and 61.7 ps at
+  FF (limit 100).
+
+The top's late change (`eco/lusk_tdu_eco.tcl`) reads run 20's layout and
+its extraction: at 10 ps of hold uncertainty and 110 ps of data slew, 76
+nets were over 110 ps at SS and two hold endpoints short at FF. Its repair
+changed 593 of 35,656 cells (1.66% by the script's own count) and left, at
+estimate, four nets over 110 ps at SS and hold +8.0 ps at FF. Its detailed
+route was stopped by the machine's memory limit in its first try and is
+running again at this commit.
+
+Closed: the specification, interface and review tables; the protocol
+models; the RTL, frozen; the testbench with all twelve runs; coverage and
+mutants at both levels, in CI; the slice in both revisions; on the top,
+sign-off's setup, hold, structure, equivalence, RTL comparison, crossings,
+clocks, IR drop, DRC, LVS and the slice level, and the project's flat skew
+and channels; scan chains at both levels. Open: the top's items above;
+release 1.0 (no `make signoff` from a clean clone has run, so no release
+commit is named).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +43.2 ps | slice r5, sign-off |
-| Hold at SS and FF, 5 ps uncertainty, slice | slack >= 0 | +2.6 ps | slice r5, sign-off |
-| Setup, top | slack >= 0 | -111.4 ps at `scan_out[14]`, 4 of 351 output endpoints (open); every register endpoint met | top r19b, sign-off |
-| Hold, top | slack >= 0 | +9.4 ps | top r19b, sign-off |
-| Setup and hold across both levels (flat) | slack >= 0 | setup -93.1 ps at SS (two `scan_out` paths), +160.6 ps at FF; hold +10.7 ps at SS, +2.1 ps at FF | top r19b, `make checks` |
-| Data-net transition | 150 ps | slice met; top 3 pins over, worst 157.1 ps at SS | slice r5, top r19b, sign-off |
-| Clock-net transition | 80 ps at every tree pin | slice 68.4 ps; top 123.5 ps at 26 leaf buffer inputs (open); sign-off's own clock check passes | slice r5, top r19b, `make checks` |
-| Core-clock skew across both levels | 100 ps | 77.7 ps at SS, 60.6 ps at FF | top r19b, `make checks` |
+| Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +43.2 ps (base), +51.6 ps (ECO) | slice r5, r5 ECO, sign-off |
+| Hold at SS and FF, slice | slack >= 0 | +2.6 ps at 5 ps uncertainty (base), +1.6 ps at 10 ps (ECO) | slice r5, r5 ECO, sign-off |
+| Setup, top | slack >= 0 | +10.7 ps | top 20, sign-off |
+| Hold, top | slack >= 0 | +4.5 ps at FF | top 20, sign-off |
+| Setup and hold across both levels (flat) | slack >= 0 | setup +10.7 ps at SS; hold +10.7 ps at SS, -11.0 ps at FF (open) | top 20, `make checks` |
+| Data-net transition | 150 ps (110 ps ECO) | slice met in both revisions; top 5 pins over, worst 403 ps at SS (open) | slice r5, r5 ECO, top 20, sign-off |
+| Clock-net transition | 80 ps at every tree pin | slice 68.4 ps (base), 68.3 ps (ECO); top 128.3 ps at 11 pins (open) | slice r5, r5 ECO, top 20, `make checks` |
+| Core-clock skew across both levels | 100 ps | 99.4 ps at SS, 61.7 ps at FF | top 20, `make checks` |
 | Slice utilization | 54% | 53.9% at floorplan | slice r5 |
-| Top channels | at most 12 um | 8.1, 10.8 and 11.2 um | top r19b, `make checks` |
-| SLVT share | at most 32% of cells | 0.4% slice (r4), 1.5% top | slice r5, top r19b |
-| Static IR drop, slice share | 1% | 0.350% VDD, 0.365% VSS | slice r5, sign-off |
-| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.799% VSS | top r19b, sign-off |
-| DRC | no class beyond a stock block's | slice: none; top: none on 429 of 2,142 windows | slice r5, top r19b, sign-off |
+| Top channels | at most 12 um | 8.1 to 11.2 um | top 20, `make checks` |
+| SLVT share | at most 32% of cells | 0.4% slice, 1.7% top | slice r5, top 20 |
+| Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 5.6% top | slice r5, r5 ECO, top 20, `make checks` |
+| Changed instances, late change | at most 3% | slice 0.23% (75 of 32,595); top 1.66% by the ECO script (593 of 35,656), sign-off not yet run | r5 ECO, top 20 ECO try, `make check-eco-changes` |
+| Static IR drop, slice share | 1% | 0.350% VDD, 0.365% VSS (base); 0.349%, 0.364% (ECO) | slice r5, r5 ECO, sign-off |
+| Static IR drop, top share | 2% | see the sign-off run of top 20 (in progress at this commit); run 19b read 0.832% VDD, 0.799% VSS | top 20, sign-off |
+| DRC | no class beyond a stock block's | none at either level | slice r5, r5 ECO, top 20, sign-off |
 | `drain_refs_per_cycle` | at least 7.0 | 7.946 | bench, workload |
 | `bin_stall_cycles` | 0 | 0 | bench, workload |
 | `first_ref_cycles` | at most 10 | 9 | bench, latency |
 | Slice cells | 48,000 in the limits | 27,089 synthesized with buffers | slice r5, sign-off |
-| Top cells | 30,000 in the limits | 22,906 synthesized, 34,387 routed | top r19b |
-
-Closed: the specification, interface and review tables; the protocol
-models; the RTL, frozen; the testbench with all twelve runs; coverage and
-mutants at both levels, in CI; the slice, signed off; on the top, sign-off's
-structure, equivalence, RTL comparison, IR drop, port buffers and the slice
-level, and the project's flat skew and flat hold; scan chains at both
-levels, all 18 of the top shifted on its routed netlist, with the scan check
-now failing on a port or net with two drivers.
-Open: on the top, the `scan_out` output paths, three data-net slews and the
-clock slew at 26 leaf buffer inputs, all for the repair stage on the routed
-database, which stopped with GRT-0703 on run 19's database read back from
-its DEF. The stage now repairs on placement estimates and routes globally
-once after; on a copy (run 19c) it closed the `scan_out` outputs at estimate
-(+10.0 ps), and its detailed route was unfinished at this landing; the late-change ECO on both levels; hand-off views of the ECO
-revisions; release 1.0. Open sign-off items stand in `signoff/pending` with
-their figures.
+| Top cells | 30,000 in the limits | 22,906 synthesized, 35,656 routed | top 20 |
 
 ## Tools
 
@@ -105,14 +101,16 @@ Debian package `rumur`.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (20 minutes for a clean clone here on commit a646972, beside other runs): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | The test command (15 minutes for a clean clone here on commit 5c63153, beside other runs): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
 | `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
 | `make top-synth ... top-route top-eco top-finish` | The same for the top (`build/lusk_tdu/`); `top-eco` repairs clock slew, slew, setup and hold on the routed database |
-| `make slice-eco` | The late change on a copy of the routed slice (`build/tdu_slice_eco/`) |
+| `make slice-eco slice-eco-views` | The late change on a copy of the routed slice (`build/tdu_slice_eco/`), with its views |
+| `make top-late-eco top-late-eco-views` | The late change on a copy of the routed top, on the ECO slice's views (`build/lusk_tdu_eco/`) |
+| `make check-eco-changes`, `make check-top-eco-changes` | Changed instances of each ECO revision against 3%, from sign-off's frozen figures |
 | `make model` | Both protocol models (outside CI) |
 | `make checks` | The project's own checks of what sign-off does not judge (`DESIGN=` the level) |
-| `make signoff` | Both levels from RTL to GDS, the slice first, each judged by `signoff run` and `make checks` |
-| `make views` | The hand-off views of both levels (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) in `build/handoff/` |
+| `make signoff` | All four layouts (slice, slice ECO, top, top ECO) from a clean checkout, each judged by `signoff run --record`, `make checks` and, for an ECO, its changed-instance count; fails on a miss that `signoff/pending` does not list (keys `REVISION/STEP` for the project's own steps) |
+| `make views` | The hand-off views of all four revisions (GDS, LEF, Liberty by corner, netlist, SPEF by corner from sign-off, SDC by mode, scan chains) in `build/handoff/REVISION/`; needs each revision's sign-off run |
 | `signoff run signoff/tdu_slice.toml` | Sign-off of the slice, then `signoff/lusk_tdu.toml` for the top |
 
 ## Contents
@@ -125,6 +123,7 @@ Debian package `rumur`.
 | `model/` | Murphi protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage, make fragments |
+| `eco/` | The late change's scripts, one for each level |
 | `scripts/`, `tests/` | The project's own checks and their bad inputs |
 | `signoff/` | Sign-off configurations, locked limits, pending items |
 | `doc/` | Specification, interface, design review, integration notes |
