@@ -197,7 +197,7 @@ column.
      - 4,950.4
      - `slice_eco_try.rst`
    * - lusk_tdu
-     - GDS, run 20 (make alone), whole sign-off (see its record)
+     - GDS, run 20 (make alone), whole sign-off OPEN (slew, listed)
      - +10.7
      - 0
      - +4.5

@@ -154,3 +154,78 @@ One net still breaks the slew limit. The repair stage routed ``_00977_``
 70 um north) again after its repair, and its new route reads 403 ps at SS
 at ``_22555_/A``; the stage times its changed nets on placement estimates
 only. The late change repairs it on the extracted wire.
+
+5. Sign-off and the project's checks
+====================================
+
+``signoff run signoff/lusk_tdu.toml -D top_out=build/lusk_tdu -D
+slice_views=build/lusk_tdu/views -j 7 --record``, on slice run r5's GDS and
+its own sign-off report, beside the top's late change: 57 minutes, DRC's
+share 53 minutes. Verdict SIGNOFF OPEN, 28 checks passed::
+
+   PASS  slack        33 of 33 items passed, 194 s
+   PASS  clocks       16 of 16 items passed, 362 s
+   PASS  lvs          7 of 7 items passed, 810 s
+   PASS  ir           2 of 2 items passed, 931 s
+   PASS  drc          3 of 3 items passed, 3196 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN lusk_tdu (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+   electrical slew/func/SS fail 5 pins over; worst _22555_/A 0.403 ns (at most 0.15), hold24411/A 0.4028 ns (at most 0.15)
+
+Setup +10.7 ps at SS (the ``scan_out`` outputs met against their 550 ps
+budget), hold +4.5 ps at FF, IR drop 0.832% VDD (5.24 mV at ``u_slice0``)
+and 0.815% VSS against 2%, 22,906 synthesized cells, 4,798.9 um2 of cells,
+283.3 mW. Before it, two runs of parts of sign-off on the earlier repair
+stages read the open net and the port skew of Table 3.
+
+``make DESIGN=lusk_tdu checks`` fails two of its checks:
+
+::
+
+   FAIL clock_slew/func/SS: worst 128.3 ps at wire19568/A, 11 of 7533 pins over 80 ps
+   FAIL annotation/func/SS: 1 tree drivers without parasitics max_length19542/Y
+   PASS clock_skew/SS: 99.4 ps (limit 100), earliest eng0_ref_data[9]_reg/CLK, latest u_slice0/u_reader.g_queue[3].g_word[1].word[40]_reg/CLK
+   PASS clock_skew/FF: 61.7 ps (limit 100)
+   FAIL hold/FF: WNS -11.0 ps, TNS -12.1 ps
+   PASS hold_share: 5.6% of cell area (3707 hold* cells, 270.2 of 4798.9 um2, limit 10%)
+
+The flat hold miss is ``u_slice7/bin_entries[2]_reg`` into
+``u_scheduler.bin_entries_q[86]_reg``: the slice's register launches at
+386.2 ps and the top's captures at 465.7 ps at FF. Sign-off times the slice
+by its view and reads the path as met, so the top's hold repair did not see
+it either. ``max_length19542`` is a repeater that the routing stage's repair
+put on a tree net and that drives nothing after the balancing's moves.
+Channels, slots, scan chains, the scan false path, SLVT share and the other
+targets pass.
+
+.. list-table:: Table 4. Runs 19b and 20
+   :header-rows: 1
+
+   * - Figure
+     - Run 19b
+     - Run 20
+   * - Sign-off
+     - FAIL, 25 passed
+     - OPEN, 28 passed
+   * - Setup at SS (sign-off)
+     - -111.4 ps (``scan_out``)
+     - +10.7 ps
+   * - Hold at FF (sign-off)
+     - +9.4 ps
+     - +4.5 ps
+   * - Data pins over 150 ps
+     - 3, 157.1 ps
+     - 5, 403 ps (one net)
+   * - Clock pins over 80 ps
+     - 26, 123.5 ps
+     - 11, 128.3 ps
+   * - Flat skew SS / FF
+     - 77.7 / 60.6 ps
+     - 99.4 / 61.7 ps
+   * - Flat hold SS / FF
+     - +10.7 / +2.1 ps
+     - +10.7 / -11.0 ps
+   * - IR drop VDD / VSS
+     - 0.832% / 0.799%
+     - 0.832% / 0.815%

@@ -24,7 +24,7 @@ in each row, on the flow of commit `e39865e` unless a row says otherwise.
 |---|---|---|---|
 | `tdu_slice` | r5 (routing stage of `2f93636`) | **SIGNOFF PASS**, 28 checks | all pass |
 | `tdu_slice_eco` | r5 ECO (`f682cb6`, `ECO_REROUTE=all`) | **SIGNOFF PASS**, 29 checks | all pass; 75 changed instances, 0.23% |
-| `lusk_tdu` | 20 (make alone, synthesis to GDS, on slice r5) | whole run in progress at this commit; 28 checks passed so far (parts run on the same layout: electrical fails on slew, listed) | clock slew and flat hold fail (below) |
+| `lusk_tdu` | 20 (make alone, synthesis to GDS, on slice r5) | **SIGNOFF OPEN**, 28 checks passed; open: electrical (slew, listed in `signoff/pending`) | clock slew and flat hold fail (below) |
 | `lusk_tdu_eco` | not yet run (the first try stopped when the machine ran out of memory in detailed routing) | none yet | none yet |
 
 Top run 20 is the first top that make built alone from synthesis to GDS,
@@ -81,7 +81,7 @@ commit is named).
 | Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 5.6% top | slice r5, r5 ECO, top 20, `make checks` |
 | Changed instances, late change | at most 3% | slice 0.23% (75 of 32,595); top 1.66% by the ECO script (593 of 35,656), sign-off not yet run | r5 ECO, top 20 ECO try, `make check-eco-changes` |
 | Static IR drop, slice share | 1% | 0.350% VDD, 0.365% VSS (base); 0.349%, 0.364% (ECO) | slice r5, r5 ECO, sign-off |
-| Static IR drop, top share | 2% | see the sign-off run of top 20 (in progress at this commit); run 19b read 0.832% VDD, 0.799% VSS | top 20, sign-off |
+| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.815% VSS | top 20, sign-off |
 | DRC | no class beyond a stock block's | none at either level | slice r5, r5 ECO, top 20, sign-off |
 | `drain_refs_per_cycle` | at least 7.0 | 7.946 | bench, workload |
 | `bin_stall_cycles` | 0 | 0 | bench, workload |
