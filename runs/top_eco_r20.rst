@@ -1,0 +1,54 @@
+===========================================================
+lusk_tdu, late change on run 20: hold 10 ps, slew 110 ps
+===========================================================
+
+The top's late change (``eco/lusk_tdu_eco.tcl``) ran on a copy of run 20's
+final database with the ECO slice's Liberty and GDS (run r5 ECO) and the
+base slice's abstract, whose pins and size the ECO slice's equal::
+
+   make top-late-eco TOP_THREADS=9 TOP_BASE_PARASITICS=build/lusk_tdu_parasitics
+
+The parasitics were run 20's own extraction (``final.spef``), copied once
+for each corner, so that the change could start beside run 20's sign-off.
+Sign-off's extraction of the slice and of run 19b had equalled the flow's
+file for file, apart from the date line. The script was first tried on run
+19b up to global routing (2.06% of the top's instances, all frozen items
+unchanged); that try is not a judged run.
+
+1. Run 20 against the late change's limits
+==========================================
+
+::
+
+   eco_before
+   SS     slew nets   76 pins  250  hold endpoints short    0  setup WNS    10.7  hold WNS   12.4 ps
+   FF     slew nets    4 pins    8  hold endpoints short    2  setup WNS   204.5  hold WNS   -0.5 ps
+
+Seventy-six nets break 110 ps at SS, among them the one that breaks run
+20's own 150 ps (403 ps). Two hold endpoints fall short at 10 ps of
+uncertainty at FF. That points well under 3% of the top's instances, and
+the base's repair margins (25% of slew on extracted wires, 20 ps of hold)
+stay as they were.
+
+2. Repair
+=========
+
+With ``scan_en`` free, slew repaired at an 8% margin and hold at 8 ps::
+
+   [INFO RSZ-0034] Found 392 slew violations.
+   [INFO RSZ-0039] Resized 58 instances.
+   [INFO RSZ-0038] Inserted 513 buffers in 351 nets.
+   [INFO RSZ-0046] Found 29 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   eco: 535 added, 58 resized, 0 removed, 8 moved
+   eco: 593 of 35656 cells changed (1.66%)
+   eco_repaired
+   SS     slew nets    4 pins    4  hold endpoints short    0  setup WNS    11.1  hold WNS   25.7 ps
+   FF     slew nets    1 pins    1  hold endpoints short    0  setup WNS   202.3  hold WNS    8.0 ps
+   eco: 2239 unmoved cells with a pin on a new net
+   eco: 5666 nets to route again
+
+The figures after the repair are estimates for the changed nets. The
+detailed route of the first try was ended by the machine's memory limit
+(the kernel stopped the router at 20 GB while run 20's sign-off held 12 GB);
+the second try started afresh.
