@@ -66,10 +66,9 @@ Table 2 gives the latest sign-off run of each revision.
                                 and hold +2.6 ps at the worst corner
    ``tdu_slice_eco``  r5 ECO    SIGNOFF PASS, 29 checks passed, setup +51.6 ps
                                 and hold +1.6 ps at the worst corner
-   ``lusk_tdu``       19b       SIGNOFF FAIL, 25 checks passed and four
-                                failed, among them setup at four ``scan_out``
-                                outputs (-111.4 ps) and slew at three data
-                                pins (157.1 ps at SS), hold +9.4 ps
+   ``lusk_tdu``       20        SIGNOFF OPEN, 28 checks passed, slew open at
+                                five data pins on one net (403 ps at SS),
+                                setup +10.7 ps and hold +4.5 ps
    ``lusk_tdu_eco``   none      not yet run
    =================  ========  ==============================================
 
@@ -112,7 +111,7 @@ Table 4 gives the top.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``lusk_tdu``       none (base)                  4.3%                    19b
+   ``lusk_tdu``       none (base)                  5.6%                    20
    ``lusk_tdu_eco``   not yet run                  not yet run             none
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
@@ -145,7 +144,10 @@ there. It drives the top's own flip-flops and the eight slice clock pins. The
 insertion delay is given in the Liberty view of each revision, and the chip
 tree must be balanced to the view of the revision that it takes. The core
 clock's skew inside the block is limited to 100 ps across both levels, and
-run 19b read 77.7 ps at SS and 60.6 ps at FF on flat timing.
+run 20 read 99.4 ps at SS and 61.7 ps at FF on flat timing. Flat timing of
+run 20 also reads hold at FF 11.0 ps short on slice 7's outputs into the
+top's scheduler registers, which the slice's view does not show; the chip
+sees the block's ports only, but this stays open inside the block.
 
 The block is timed at the SS corner (0.63 V, 100 C) and, for hold, also at
 FF, with 5% OCV and the uncertainties of Table 1. Every input, the clocks
@@ -313,11 +315,11 @@ shares and the drops that sign-off measured.
    ===============  ==========================  ============================  ============================
    Level            Share                       Base                          Late change
    ===============  ==========================  ============================  ============================
-   ``tdu_slice``    1% (6.3 mV), from its M6    0.350% VDD, 0.365% VSS        not yet run
-                    pins                        (run r5)
+   ``tdu_slice``    1% (6.3 mV), from its M6    0.350% VDD, 0.365% VSS        0.349% VDD, 0.364% VSS
+                    pins                        (run r5)                      (run r5 ECO)
    ``lusk_tdu``     2% (12.6 mV), from the      0.832% VDD (5.24 mV at        not yet run
-                    bumps to slice pins and     ``u_slice0``), 0.799% VSS
-                    top cells                   (run 19b)
+                    bumps to slice pins and     ``u_slice0``), 0.815% VSS
+                    top cells                   (run 20)
    ===============  ==========================  ============================  ============================
 
 8. Scan
