@@ -10,8 +10,9 @@ base slice's abstract, whose pins and size the ECO slice's equal::
 
 The parasitics were run 20's own extraction (``final.spef``), copied once
 for each corner, so that the change could start beside run 20's sign-off.
-Sign-off's extraction of the slice and of run 19b had equalled the flow's
-file for file, apart from the date line. The script was first tried on run
+Run 20's sign-off, which ended after the change had started, wrote the
+same parasitics: its ``SS.spef`` and ``FF.spef`` equal ``final.spef`` line
+for line apart from the date line. The script was first tried on run
 19b up to global routing (2.06% of the top's instances, all frozen items
 unchanged); that try is not a judged run.
 
