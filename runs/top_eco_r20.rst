@@ -53,3 +53,22 @@ The figures after the repair are estimates for the changed nets. The
 detailed route of the first try was ended by the machine's memory limit
 (the kernel stopped the router at 20 GB while run 20's sign-off held 12 GB);
 the second try started afresh.
+
+3. Detailed route
+=================
+
+The second try's detailed route ended its first pass with 10,806 markers and
+its second with 541. At the start of the third it stopped on a pin without
+an access point, on a scan flip-flop that the change had left alone, as the
+slice's first tries had::
+
+   [ERROR DRT-1231] Pin u_xbar.queue\[219\]_reg/SE does not have access point
+   eco: no access point on u_xbar.queue\[219\]_reg, 5 nets on it and its neighbours taken off for attempt 2
+
+The script took off the wires of that cell's and its row neighbours' five
+nets and started the router again, which went on from the routed state
+(500 markers at its first report). That attempt was still running at this
+landing, so the top's ECO revision has no routed database, no views and no
+sign-off run, and its changed-instance count is the script's own (1.66%).
+The slice's cure, routing every signal net but the clock's again, costs a
+whole detailed route of the top (about 45 minutes on 10 threads).

@@ -25,7 +25,7 @@ in each row, on the flow of commit `e39865e` unless a row says otherwise.
 | `tdu_slice` | r5 (routing stage of `2f93636`) | **SIGNOFF PASS**, 28 checks | all pass |
 | `tdu_slice_eco` | r5 ECO (`f682cb6`, `ECO_REROUTE=all`) | **SIGNOFF PASS**, 29 checks | all pass; 75 changed instances, 0.23% |
 | `lusk_tdu` | 20 (make alone, synthesis to GDS, on slice r5) | **SIGNOFF OPEN**, 28 checks passed; open: electrical (slew, listed in `signoff/pending`) | clock slew and flat hold fail (below) |
-| `lusk_tdu_eco` | not yet run (the first try stopped when the machine ran out of memory in detailed routing) | none yet | none yet |
+| `lusk_tdu_eco` | 20 ECO, detailed route unfinished (DRT-1231 once; a memory stop in the first try) | none | none |
 
 Top run 20 is the first top that make built alone from synthesis to GDS,
 with the scan ports' budgets from placement, the tree balanced across both
@@ -53,8 +53,10 @@ its extraction: at 10 ps of hold uncertainty and 110 ps of data slew, 76
 nets were over 110 ps at SS and two hold endpoints short at FF. Its repair
 changed 593 of 35,656 cells (1.66% by the script's own count) and left, at
 estimate, four nets over 110 ps at SS and hold +8.0 ps at FF. Its detailed
-route was stopped by the machine's memory limit in its first try and is
-running again at this commit.
+route stopped once on a scan flip-flop's pin without an access point
+(DRT-1231), as the slice's had; the script's second attempt was running at
+this landing, so the top's ECO revision is not routed or judged
+(`runs/top_eco_r20.rst`).
 
 Closed: the specification, interface and review tables; the protocol
 models; the RTL, frozen; the testbench with all twelve runs; coverage and
