@@ -153,7 +153,7 @@ One net still breaks the slew limit. The repair stage routed ``_00977_``
 (from ``eng3_ref_data[0]_reg`` at the south edge to four loads, one of them
 70 um north) again after its repair, and its new route reads 403 ps at SS
 at ``_22555_/A``; the stage times its changed nets on placement estimates
-only. The late change repairs it on the extracted wire.
+only. The late change counts it among its nets over 110 ps on the extracted wire.
 
 5. Sign-off and the project's checks
 ====================================

@@ -34,8 +34,8 @@ setup (+10.7 ps, the `scan_out` outputs included), hold (+4.5 ps at FF on
 the slice's views), clocks, IR, LVS, DRC and the levels. Open on the top:
 
 - Slew at five data pins (403 ps at `_22555_/A` at SS), on one net that the
-  repair stage routed again after its repair and never timed on its new
-  wire; listed in `signoff/pending`.
+  repair stage routed again; the stage repairs before its route and only
+  reports after it. Listed in `signoff/pending`.
 - Clock slew at 11 tree pins, up to 128.3 ps at SS against 80 ps (project
   check; sign-off's own clock checks pass). The pins sit at the ends of long
   tree wires left by the balancing at the south edge. Driver upsizing took
