@@ -225,6 +225,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $rewired unmoved cells with a pin on a new net"
 
+# ECO_REROUTE=all (TOP_ECO_REROUTE in flow/eco.mk) routes every signal net but the clock's again, as the
+# slice's ECO does since its touched nets stopped three times on DRT-1231.
+# Run 20's change stopped so once with the touched nets alone, on
+# u_xbar.queue[219]_reg/SE.
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    dict set touched [$net getName] $net
+  }
+} elseif {$::env(ECO_REROUTE) ne "touched"} {
+  error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', not touched or all"
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -77,11 +77,15 @@ TOP_ECO_VIEWS       := $(TOP_ECO_OUT)/views
 # view (+2.1 against +9.4 ps), so the top's ECO keeps that much margin.
 TOP_ECO_SLEW_MARGIN ?= 8
 TOP_ECO_HOLD_MARGIN ?= 8
+# Which wires the top's ECO takes off: "touched" or "all" signal nets but
+# the clock's (eco/lusk_tdu_eco.tcl gives the reason)
+TOP_ECO_REROUTE     ?= touched
 
 TOP_ECO_ENV = $(FLOW_ENV) DESIGN=lusk_tdu LEVEL=top MACROS= BLOCKS=tdu_slice BLOCK_VIEWS=$(TOP_ECO_VIEWS) \
   OUT=$(TOP_ECO_OUT) NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7 \
   SDC=constraints/lusk_tdu_eco_func.sdc SDC_SHIFT=constraints/lusk_tdu_eco_shift.sdc \
-  BASE_PARASITICS=$(TOP_BASE_PARASITICS) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+  BASE_PARASITICS=$(TOP_BASE_PARASITICS) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_REROUTE=$(TOP_ECO_REROUTE)
 
 TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/tdu_slice,.lef _SS.lib _TT.lib _FF.lib .gds)
 

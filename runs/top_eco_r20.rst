@@ -71,4 +71,6 @@ nets and started the router again, which went on from the routed state
 landing, so the top's ECO revision has no routed database, no views and no
 sign-off run, and its changed-instance count is the script's own (1.66%).
 The slice's cure, routing every signal net but the clock's again, costs a
-whole detailed route of the top (about 45 minutes on 10 threads).
+whole detailed route of the top (about 45 minutes on 10 threads). The
+script takes it as ``TOP_ECO_REROUTE=all`` since this landing; it has not
+run at the top.
