@@ -511,7 +511,19 @@ repair would otherwise leave the scan nets alone, and splits wires longer
 than 100 um (in run 13 the APB outputs ran up to 500 um from their last
 buffer). After
 detailed routing a repair stage fixes setup and hold on the extracted
-database, moving only new and resized cells. Table 13 gives the routing pitches, taken from the kit's
+database, moving only new and resized cells. It works in two rounds: the
+first repairs on the routing stage's extraction, with placement estimates for
+the nets it changes, and routes those nets again; the second repairs slew,
+hold and clock drivers once more on the first round's own extraction and
+routes again only what it touched. Run 20 had only the first round, and one
+net that its route sent round a 220 um loop read 403 ps at sign-off, while
+hold at FF fell from +20.0 ps at the repair's estimate to +4.5 ps after the
+route. The repair times the slices' clock-to-output arcs early at 0.87 rather
+than the constraints' 0.95: ``write_timing_model`` keeps one arc per output,
+from the latest arrival there, so the view carries no early value, and in run
+20 it gave 230.0 ps from a slice's clock pin to ``bin_entries[2]`` where flat
+timing read 213.7 ps at FF (hold -11.0 ps flat, +4.5 ps by the view).
+Sign-off reads the constraints alone. Table 13 gives the routing pitches, taken from the kit's
 technology LEF and its track definitions. M2 has seven tracks per 0.270 um row
 rather than the LEF's nominal 45 nm pitch.
 
