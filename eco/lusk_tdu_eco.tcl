@@ -5,7 +5,25 @@
 source flow/common.tcl
 open_stage $out/base.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# The repair's constraints: the late change's SDC, and an early derate on
+# the slices' arcs, as in the base revision's repair stage (flow/eco.tcl):
+# the slice's view gives a clock-to-output 16.3 ps (7%) longer than the
+# slice's own timing at FF, which hid hold misses at the top's registers
+# from the repair (run 20: -11.0 ps in flat timing, +4.5 ps by the view).
+# Sign-off reads the SDC alone.
+set block_early_derate 0.87
+proc read_repair_sdc {} {
+  global blocks block_early_derate
+  read_sdc $::env(SDC)
+  foreach block_name $blocks {
+    set instances [get_cells -quiet -filter "ref_name == $block_name" *]
+    if {[llength $instances]} {
+      set_timing_derate -early -cell_delay $block_early_derate $instances
+    }
+  }
+}
+read_repair_sdc
 set block [ord::get_db_block]
 
 # Cells before the change: master, place and signal nets of each. Fill
@@ -86,6 +104,10 @@ proc report_late_change {stage} {
 report_stage eco_before
 report_late_change eco_before
 
+# ----------------------------------------------------------------------
+# Procedures of both rounds
+# ----------------------------------------------------------------------
+
 # With an incremental global route open, as in the slice's ECO, repair
 # on run 19b's final database (its routing read back from DEF) stopped
 # with GRT-0703 (no route segment at a pin) in the setup repair, as the
@@ -96,100 +118,151 @@ report_late_change eco_before
 # Slew is repaired with scan_en free, since the functional SDC holds it
 # constant and its tree switches in shift. The clock nets are left to
 # the frozen tree: repair_design does not buffer or size them.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
-read_sdc $::env(SDC)
-
 # The setup repair keeps every buffer: on run 19b it removed eight on
 # the scan_out paths and left their nets at up to 304 ps. Hold buffers
 # land on the slice to crossbar paths, which carry the least setup slack,
 # so hold is repaired only as far as setup stays met.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+proc repair_late_change {round} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
+  split_slow_nets $round
+  read_repair_sdc
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
-# ----------------------------------------------------------------------
-# Placement of new and resized cells
-# ----------------------------------------------------------------------
-
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-    lappend changed $inst
+# repair_design judges a net's wire by its own estimate, and leaves a net
+# whose extracted wire is slower: base run 21's net24597, from a BUFx16f to
+# a load 77 um south on M2 and M3, read 160.3 ps after the repair stage had
+# repaired slew twice. A data net whose loads still read over the margin's
+# limit after repair_design gets a buffer halfway from its driver to those
+# loads, driving them.
+proc split_slow_nets {round} {
+  global tag_main
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set limit [expr {110.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set slow [dict create]
+  foreach pin [get_pins -quiet -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    dict lappend slow [get_full_name $net] $pin
   }
-}
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+  set split 0
+  dict for {name loads} $slow {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    } else {
+      set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $port] != 1} continue
+      set box [[lindex [[[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    set x [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$tag_main -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_split_${round}_$split -net_name eco_split_${round}_$split
+    puts [format "eco: net %s, %d loads over %.1f ps, buffer at (%.1f, %.1f)" $name [llength $loads] $limit $x $y]
+    incr split
   }
+  puts "eco: $split slow nets split"
 }
 
-# The sites kept free beside port registers and slice input drivers are
-# meant for these cells, so no padding is set here.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Cells of the layout: master and place of each
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  return $places
 }
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+proc cell_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set nets [$inst getName] [signal_nets $inst]
+  }
+  return $nets
 }
-check_placement -verbose
 
-set moved 0
-set moved_only 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location
-  if {$location ne [$inst getLocation]} {
-    incr moved
-    if {$master eq [[$inst getMaster] getName]} {
-      incr moved_only
+# New and resized cells against a snapshot are placed; the rest is
+# locked meanwhile. The sites kept free beside port registers and slice
+# input drivers are meant for these cells, so no padding is set here.
+proc place_changed {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
     }
   }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return [llength $changed]
 }
-set changed_cells [expr {$added + $resized + $moved_only}]
-puts "eco: $added added, $resized resized, $removed removed, $moved moved"
-puts [format "eco: %d of %d cells changed (%.2f%%)" $changed_cells $base_cells [expr {100.0 * $changed_cells / $base_cells}]]
 
-report_late_change eco_repaired
-
-# ----------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------
+# Added, resized and moved cells against the base layout
+proc count_changes {before base_cells} {
+  set block [ord::get_db_block]
+  set added 0
+  set resized 0
+  set moved 0
+  set moved_only 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $before $name] master location
+    set same_master [expr {$master eq [[$inst getMaster] getName]}]
+    if {!$same_master} {
+      incr resized
+    }
+    if {$location ne [$inst getLocation]} {
+      incr moved
+      if {$same_master} {
+        incr moved_only
+      }
+    }
+  }
+  set removed 0
+  dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  set changed_cells [expr {$added + $resized + $moved_only}]
+  puts "eco: $added added, $resized resized, $removed removed, $moved moved"
+  puts [format "eco: %d of %d cells changed (%.2f%%)" $changed_cells $base_cells [expr {100.0 * $changed_cells / $base_cells}]]
+}
 
 # Every net of a new, resized or moved cell, and every net whose wires no
-# longer reach its pins
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set touched [$net getName] $net
-  }
-}
-
+# longer reach its pins.
 # A pin that the repair moved to a new net, on a cell that kept its place,
 # had no access point while the cell's other nets kept their wires
 # (DRT-1231 in the slice's ECO). Every signal net of such a cell but its
@@ -198,37 +271,151 @@ foreach net [$block getNets] {
 # On a slice, only the nets at pins that changed are taken, since the
 # repair can join a slice pin's net to another through a removed buffer
 # (run 20's first repair stage left such a joined net open).
-set rewired 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  if {[signal_nets $inst] eq [dict get $pins_before $name]} continue
-  if {[[$inst getMaster] isBlock]} {
-    set old_nets [dict get $pins_before $name]
+proc touched_nets {before pins_before} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set pin [[$iterm getMTerm] getName]
-      if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne [$net getName]} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
     }
-    continue
   }
-  incr rewired
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    dict set touched [$net getName] $net
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+    }
   }
+  set rewired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[signal_nets $inst] eq [dict get $pins_before $name]} continue
+    if {[[$inst getMaster] isBlock]} {
+      set old_nets [dict get $pins_before $name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne [$net getName]} {
+          dict set touched [$net getName] $net
+        }
+      }
+      continue
+    }
+    incr rewired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: $rewired unmoved cells with a pin on a new net"
+  return $touched
 }
-puts "eco: $rewired unmoved cells with a pin on a new net"
 
-# ECO_REROUTE=all (TOP_ECO_REROUTE in flow/eco.mk) routes every signal net but the clock's again, as the
-# slice's ECO does since its touched nets stopped three times on DRT-1231.
-# Run 20's change stopped so once with the touched nets alone, on
-# u_xbar.queue[219]_reg/SE.
+proc unroute {touched} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+}
+
+# Global route with the routing stage's settings: the layer above the
+# top's is given with no capacity, and M5 to M7 keep their full capacity.
+proc global_route_touched {tag} {
+  global reports
+  set bottom $::env(MIN_ROUTING_LAYER)
+  set top    $::env(MAX_ROUTING_LAYER)
+  set tech   [ord::get_db_tech]
+  set above  [[$tech findRoutingLayer [expr {[[$tech findLayer $top] getRoutingLevel] + 1}]] getName]
+  set_routing_layers -signal $bottom-$above -clock M4-$above
+  set_global_routing_layer_adjustment $above 1.0
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-$top 0.15
+  set_global_routing_layer_adjustment M5-$top 0.0
+  global_route -congestion_iterations 50 -congestion_report_file $reports/$tag.congestion.rpt -verbose
+  global_connect
+}
+
+# The router can stop on a pin without an access point (DRT-1231), also
+# on an instance that the change left alone. The wires of every signal
+# net on that instance and on the cells beside it in its row are then
+# taken off as well, and the route is run again. The slices are no such
+# neighbours, and a stop on a slice's own pin ends the ECO.
+proc detailed_route_touched {tag} {
+  global reports
+  set block [ord::get_db_block]
+  set bottom $::env(MIN_ROUTING_LAYER)
+  set top    $::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $bottom-$top -clock M4-$top
+  set route_log $reports/$tag.route.log
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $route_log
+    set route [list detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $route_log $route} message]} {
+      break
+    }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
+      error $message
+    }
+    set inst [$block findInst $pin_owner]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      error $message
+    }
+    set box [$inst getBBox]
+    set margin [expr {2 * $site_width}]
+    set unrouted 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock]} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+          [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    if {$unrouted == 0} {
+      error $message
+    }
+    puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: $violations violations after detailed routing ($tag)"
+  return $violations
+}
+
+# ----------------------------------------------------------------------
+# First round: on the base revision's extracted wires
+# ----------------------------------------------------------------------
+
+repair_late_change 1
+place_changed $before
+count_changes $before $base_cells
+report_late_change eco_repaired
+
+set touched [touched_nets $before $pins_before]
+
+# ECO_REROUTE=all (TOP_ECO_REROUTE in flow/eco.mk) routes every signal net
+# but the clock's again, as the slice's ECO does since its touched nets
+# stopped three times on DRT-1231. Run 20's change stopped so once with
+# the touched nets alone, on u_xbar.queue[219]_reg/SE.
 if {$::env(ECO_REROUTE) eq "all"} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
@@ -237,29 +424,8 @@ if {$::env(ECO_REROUTE) eq "all"} {
 } elseif {$::env(ECO_REROUTE) ne "touched"} {
   error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', not touched or all"
 }
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-
-# Global route with the routing stage's settings: the layer above the
-# top's is given with no capacity, and M5 to M7 keep their full capacity.
-set bottom $::env(MIN_ROUTING_LAYER)
-set top    $::env(MAX_ROUTING_LAYER)
-set tech   [ord::get_db_tech]
-set above  [[$tech findRoutingLayer [expr {[[$tech findLayer $top] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal $bottom-$above -clock M4-$above
-set_global_routing_layer_adjustment $above 1.0
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$top 0.15
-set_global_routing_layer_adjustment M5-$top 0.0
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco.congestion.rpt -verbose
-global_connect
+unroute $touched
+global_route_touched eco
 
 # ECO_STOP=global_route ends the run here with the repaired and globally
 # routed database, so that the repair can be judged without the hours
@@ -269,55 +435,39 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
   puts "eco: stopped after global routing (ECO_STOP=global_route)"
   exit
 }
+set violations [detailed_route_touched eco]
 
-# The router can stop on a pin without an access point (DRT-1231), also
-# on an instance that the change left alone. The wires of every signal
-# net on that instance and on the cells beside it in its row are then
-# taken off as well, and the route is run again. The slices are no such
-# neighbours, and a stop on a slice's own pin ends the ECO.
-set_routing_layers -signal $bottom-$top -clock M4-$top
-set route_log $reports/eco.route.log
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_log
-  set route [list detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1]
-  if {![catch {tee -file $route_log $route} message]} {
-    break
+# ----------------------------------------------------------------------
+# Second round: on the first round's extracted wires
+# ----------------------------------------------------------------------
+
+# The first round repairs on estimates for the nets it changes, and its
+# route can detour: in the base revision's run 20, net _00977_ was routed
+# round a 220 um loop to two loads 5 um from their driver and read 403 ps,
+# and hold at FF fell from +20.0 ps at the repair's estimate to +4.5 ps
+# after the route. The same repair therefore runs again on the extracted
+# wires of this route, and only the nets it touches are routed again.
+if {$violations == 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco_first.spef
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/eco_first.spef
   }
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
-    error $message
+  report_late_change eco_first_route
+  set before_second [cell_places]
+  set pins_before_second [cell_nets]
+  repair_late_change 2
+  if {[place_changed $before_second]} {
+    set touched [touched_nets $before_second $pins_before_second]
+    unroute $touched
+    global_route_touched eco_second
+    set violations [detailed_route_touched eco_second]
   }
-  set inst [$block findInst $pin_owner]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-    error $message
-  }
-  set box [$inst getBBox]
-  set margin [expr {2 * $site_width}]
-  set unrouted 0
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock]} continue
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
-        [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-      dict set touched [$net getName] $net
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
-    }
-  }
-  if {$unrouted == 0} {
-    error $message
-  }
-  puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
 }
-set violations [drt::detailed_route_num_drvs]
-puts "eco: [dict size $touched] nets routed again"
-puts "eco: $violations violations after detailed routing"
+count_changes $before $base_cells
+
 
 # ----------------------------------------------------------------------
 # Fill, database, netlist and parasitics

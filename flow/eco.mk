@@ -79,7 +79,7 @@ TOP_ECO_SLEW_MARGIN ?= 8
 TOP_ECO_HOLD_MARGIN ?= 8
 # Which wires the top's ECO takes off: "touched" or "all" signal nets but
 # the clock's (eco/lusk_tdu_eco.tcl gives the reason)
-TOP_ECO_REROUTE     ?= touched
+TOP_ECO_REROUTE     ?= all
 
 TOP_ECO_ENV = $(FLOW_ENV) DESIGN=lusk_tdu LEVEL=top MACROS= BLOCKS=tdu_slice BLOCK_VIEWS=$(TOP_ECO_VIEWS) \
   OUT=$(TOP_ECO_OUT) NUM_THREADS=$(TOP_THREADS) MAX_ROUTING_LAYER=M7 \
