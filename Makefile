@@ -169,7 +169,7 @@ $(OUT)/6_route.odb: $(STAMPS)/route.hash
 ROUTED_DB = $(OUT)/$(if $(BLOCKS),6_eco,6_route).odb
 
 $(STAMPS)/eco.hash: $(OUT)/6_route.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/eco.tcl)
+	$(call stamp,$< $(COMMON_INPUTS) flow/eco.tcl flow/extract.tcl)
 $(OUT)/6_eco.odb: $(STAMPS)/eco.hash
 	$(call run,6_eco,$(OPENROAD) flow/eco.tcl)
 

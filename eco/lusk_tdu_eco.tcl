@@ -125,7 +125,9 @@ report_late_change eco_before
 proc repair_late_change {round} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
-  split_slow_nets $round
+  if {$round == 2} {
+    split_slow_nets $round
+  }
   read_repair_sdc
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -134,9 +136,12 @@ proc repair_late_change {round} {
 # repair_design judges a net's wire by its own estimate, and leaves a net
 # whose extracted wire is slower: base run 21's net24597, from a BUFx16f to
 # a load 77 um south on M2 and M3, read 160.3 ps after the repair stage had
-# repaired slew twice. A data net whose loads still read over the margin's
-# limit after repair_design gets a buffer halfway from its driver to those
-# loads, driving them.
+# repaired slew twice. In the second round, on extracted wires, a data net
+# whose loads still read over the margin's limit after repair_design gets a
+# buffer halfway from its driver to those loads, driving them. In the first
+# round the nets that repair_design has just buffered read their placement
+# estimate, which on the top's long nets reads high: there it split 415
+# nets of run 21 (2.69% of the top's instances changed with them).
 proc split_slow_nets {round} {
   global tag_main
   set block [ord::get_db_block]
@@ -447,10 +452,14 @@ set violations [detailed_route_touched eco]
 # and hold at FF fell from +20.0 ps at the repair's estimate to +4.5 ps
 # after the route. The same repair therefore runs again on the extracted
 # wires of this route, and only the nets it touches are routed again.
+# The first route is written and extracted in a process of its own
+# (flow/extract.tcl), since extract_parasitics drops the router's patches
+# from the wires of the session that runs it (base run 21: 24,824 M2
+# minimum-area markers at sign-off).
 if {$violations == 0} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/eco_first.spef
+  write_db $out/eco_first.odb
+  exec env EXTRACT_DB=$out/eco_first.odb EXTRACT_SPEF=$out/eco_first.spef \
+    openroad -no_init -exit flow/extract.tcl > $out/logs/eco_first_extract.log 2>@1
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out/eco_first.spef

@@ -337,16 +337,66 @@ proc detailed_route_changed {tag} {
   return $violations
 }
 
-# Extraction of the routed database into 6_eco.spef, read back at every
-# corner
-proc extract_routed {} {
-  global out platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/6_eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $out/6_eco.spef
+# The first route is written to NAME.odb and extracted in a process of its
+# own (flow/extract.tcl), since extract_parasitics drops the router's
+# patches from the wires of the session that runs it: run 21 extracted here
+# and went on, and sign-off read 24,824 M2 minimum-area markers on its
+# layout. Its parasitics are read back at every corner.
+proc extract_written {name} {
+  global out
+  write_db $out/$name.odb
+  exec env EXTRACT_DB=$out/$name.odb EXTRACT_SPEF=$out/$name.spef \
+    openroad -no_init -exit flow/extract.tcl > $out/logs/${name}_extract.log 2>@1
+  read_extracted $out/$name.spef
+}
+
+# repair_design judges a net's wire by its own estimate, and leaves a net
+# whose extracted wire is slower: run 21's net24597, from a BUFx16f to a
+# load 77 um south on M2 and M3, read 160.3 ps after both rounds. In the
+# second round a data net whose loads still read over the margin's limit
+# after repair_design gets a buffer halfway from its driver to those loads,
+# driving them (as in the top's late change).
+proc split_slow_nets {limit} {
+  global tag_main
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set slow [dict create]
+  foreach pin [get_pins -quiet -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    dict lappend slow [get_full_name $net] $pin
   }
+  set split 0
+  dict for {name loads} $slow {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    } else {
+      set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $port] != 1} continue
+      set box [[lindex [[[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    set x [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$tag_main -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_split_$split -net_name eco_split_$split
+    puts [format "eco: net %s, %d loads over %.1f ps, buffer at (%.1f, %.1f)" $name [llength $loads] $limit $x $y]
+    incr split
+  }
+  puts "eco: $split slow nets split"
 }
 
 # The scan enable tree is constant in the flow's SDC, so only a repair
@@ -355,11 +405,14 @@ proc extract_routed {} {
 # leaves the late change's 110 ps limit within reach: on run 19b, routed
 # without this stage, the late change needed 564 buffers and 117 resized
 # cells (2.06% of the top's instances against 3%), mostly for slew.
-proc repair_slew {} {
+proc repair_slew {split} {
   global blocks
   if {$blocks ne ""} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 25 -cap_margin 5
+    if {$split} {
+      split_slow_nets [expr {150.0 * 0.75}]
+    }
     read_repair_sdc
   }
 }
@@ -396,7 +449,7 @@ if {$clock_fixes} {
 # and one whole global route after it gives the detailed router its
 # guides; the other nets keep their wires. Run 19c so repaired its four
 # scan_out outputs (+10.0 ps at estimate) with 107 hold buffers.
-repair_slew
+repair_slew 0
 report_checks -path_delay max -group_path_count 5 -format end
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
@@ -416,7 +469,7 @@ set violations [detailed_route_changed 6_eco]
 if {$violations > 0} {
   error "eco: $violations routing violations remain"
 }
-extract_routed
+extract_written 6_eco_first
 report_stage 6_eco_first
 report_clock_slew $reports/6_eco_first.clock_slew.rpt
 
@@ -435,12 +488,12 @@ report_clock_slew $reports/6_eco_first.clock_slew.rpt
 set before [cell_places]
 set pins_before [all_net_pins]
 set idle [remove_idle_tree_buffers]
-read_extracted $out/6_eco.spef
+read_extracted $out/6_eco_first.spef
 set clock_fixes [repair_clock_drivers 2 0]
 if {$clock_fixes || $idle} {
-  read_extracted $out/6_eco.spef
+  read_extracted $out/6_eco_first.spef
 }
-repair_slew
+repair_slew 1
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 set changed [changed_cells $before]
@@ -454,10 +507,14 @@ if {[llength $changed] || $idle} {
       error "eco: $violations routing violations remain"
     }
   }
-  extract_routed
 }
 
+# The database and its DEF are written ahead of the extraction.
 write_db $out/6_eco.odb
 write_def $out/6_eco.def
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_eco.spef
+read_extracted $out/6_eco.spef
 report_stage 6_eco
 report_clock_slew $reports/6_eco.clock_slew.rpt
