@@ -85,8 +85,11 @@ YOSYS    = env $(FLOW_ENV) yosys -c
 # whatever the files' dates: each stamp holds a hash of both and is only
 # rewritten when that hash changes.
 # A hardened block's views are inputs of every stage of the level above.
-BLOCK_VIEW_FILES := $(foreach block,$(BLOCKS),$(addprefix $(BLOCK_VIEWS)/$(block),.lef _SS.lib _TT.lib _FF.lib))
-COMMON_INPUTS := flow/common.tcl $(SDC_FUNC) $(BLOCK_VIEW_FILES)
+# Both are expanded where they are used: read at this line, BLOCKS was
+# still empty for the top, whose level settings come later (flow/top.mk),
+# and no stage of the top hashed the slice's views until this was found.
+BLOCK_VIEW_FILES = $(foreach block,$(BLOCKS),$(addprefix $(BLOCK_VIEWS)/$(block),.lef _SS.lib _TT.lib _FF.lib))
+COMMON_INPUTS = flow/common.tcl $(SDC_FUNC) $(BLOCK_VIEW_FILES)
 
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -178,7 +181,7 @@ $(OUT)/6_eco.odb: $(STAMPS)/eco.hash
 # started without its repair stage.
 .SECONDEXPANSION:
 $(STAMPS)/finish.hash: $$(ROUTED_DB) FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/finish.tcl $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).gds))
+	$(call stamp,$< $(COMMON_INPUTS) flow/finish.tcl flow/stream_gds.py $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).gds))
 $(OUT)/7_final.odb: $(STAMPS)/finish.hash
 	$(call run,7_finish,$(OPENROAD) flow/finish.tcl)
 

@@ -103,10 +103,18 @@ SIGNOFF_STEPS  := build/signoff_steps
 SIGNOFF_KEYS := $(foreach revision,$(REVISIONS),$(addprefix $(revision)/,layout signoff checks \
   $(if $(filter %_eco,$(revision)),check-eco-changes) handoff))
 
+# SIGNOFF_JOBS steps run side by side where their inputs allow (the slice's
+# late change beside the top's layout, a sign-off beside a layout); the
+# sign-off runs themselves take turns, since each appends its row to
+# runs/signoff.csv. In sequence the four revisions take about eleven hours
+# on this machine, side by side about seven and a half (slice layout, top
+# layout, the top's late change and its sign-off in a row).
+SIGNOFF_JOBS ?= 1
+
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
 	mkdir -p $(addprefix $(SIGNOFF_STEPS)/,$(REVISIONS))
-	-$(MAKE) --no-print-directory -j1 -k signoff-steps
+	-$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k signoff-steps
 	bash flow/signoff_summary.sh $(SIGNOFF_STEPS) $(SIGNOFF_KEYS)
 
 signoff-steps: $(foreach key,$(SIGNOFF_KEYS),signoff-$(subst /,-,$(key)))
@@ -158,7 +166,8 @@ signoff-lusk_tdu_eco-layout:
 SIGNOFF_VARS_lusk_tdu = -D top_out=$(TOP_OUT) -D slice_views=$(TOP_VIEWS)
 
 signoff-%-signoff:
-	signoff run signoff/$*.toml $(SIGNOFF_VARS_$*) --record -j $(SIGNOFF_CORES) \
+	@mkdir -p $(SIGNOFF_OUT)
+	flock $(SIGNOFF_OUT)/.record.lock signoff run signoff/$*.toml $(SIGNOFF_VARS_$*) --record -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/$* $(call step_verdict,$*/signoff,$(SIGNOFF_OUT)/$*/report.json)
 
 # Project checks. An ECO revision keeps its base's floorplan and scan
