@@ -285,5 +285,34 @@ tools' lines and the figures before and after.
      - Open. Driver upsizing took 20 pins (158.6 ps) to 11 (128.3 ps). A
        repeater halfway to each slow load took them to one pin (109.9 ps)
        but moved the engine output registers 58 ps before the mean (port
-       skew) and was taken out again.
-     - Top run 20, ``make checks`` (clock slew, failing).
+       skew) and was taken out again. In runs 21 and 22 the repair stage's second
+       round removed the idle repeater and upsized one more driver; the
+       nets left over 80 ps already have the strongest driver, and their
+       resistance is that of 70 to 205 um of M5 and M7. That round's
+       upsizing also cost 3.5 ps at the earliest registers (flat skew
+       103.1 ps at SS).
+     - Top runs 20 and 22, ``make checks`` (clock slew and skew, failing).
+   * - P12
+     - The slice's timing view gives one clock-to-output arc per output,
+       from the latest arrival (``write_timing_model`` keeps no early
+       value): 230.0 ps from a slice's clock pin to ``bin_entries[2]`` at FF
+       where flat timing reads 213.7 ps, so the top's hold repair, timed by
+       the view, left -11.0 ps in flat timing (run 20).
+     - The repair stage and the top's late change time the slices' arcs
+       early at 0.87 instead of the constraints' 0.95; sign-off reads the
+       constraints alone.
+     - Top run 22, ``make checks`` (flat timing: hold +2.6 ps at FF).
+   * - P13
+     - The repair stage repaired on placement estimates for the nets it
+       changed and only reported after its route: one net routed round a
+       220 um loop read 403 ps, and hold at FF fell from +20.0 ps at the
+       estimate to +4.5 ps after the route (run 20). A net from a strong
+       buffer whose wire ran 77 um on M2 and M3 read 160.3 ps after two
+       rounds, since ``repair_design`` judges a wire by its own estimate
+       (run 21).
+     - A second round on the stage's own extraction, routing again only
+       what it touches, with a buffer halfway to the loads of any data net
+       still slow after ``repair_design``; the first route is extracted in
+       a process of its own, since extraction takes the router's patches
+       off the wires (run 21's layout read 24,824 minimum-area markers).
+     - Top run 22, sign-off (electrical, routing).

@@ -66,15 +66,18 @@ Table 2 gives the latest sign-off run of each revision.
                                 and hold +2.6 ps at the worst corner
    ``tdu_slice_eco``  r5 ECO    SIGNOFF PASS, 29 checks passed, setup +51.6 ps
                                 and hold +1.6 ps at the worst corner
-   ``lusk_tdu``       20        SIGNOFF OPEN, 28 checks passed, slew open at
-                                five data pins on one net (403 ps at SS),
-                                setup +10.7 ps and hold +4.5 ps
-   ``lusk_tdu_eco``   none      not yet run
+   ``lusk_tdu``       22        SIGNOFF PASS, 29 checks passed, setup
+                                +13.7 ps and hold +18.3 ps; the project's
+                                clock slew (128.0 ps) and flat skew at SS
+                                (103.1 ps) checks fail
+   ``lusk_tdu_eco``   none      not routed: its tries on run 20 stopped in
+                                their detailed routes
    =================  ========  ==============================================
 
 The late change of the slice, on run r5, routed every signal net but the
 clock's again and read SIGNOFF PASS in a whole run with ``--record``. The
-late change of the top is run on the base top of the same revision table.
+late change of the top must start from run 22, the base top of this
+table; its tries so far started from run 20.
 
 2.3 Changed instances and hold buffers
 --------------------------------------
@@ -111,8 +114,9 @@ Table 4 gives the top.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``lusk_tdu``       none (base)                  5.6%                    20
-   ``lusk_tdu_eco``   not yet run                  not yet run             none
+   ``lusk_tdu``       none (base)                  6.0%                    22
+   ``lusk_tdu_eco``   not routed (1.83% by its     not measured            try on 20
+                      script before routing)
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
 
@@ -144,10 +148,12 @@ there. It drives the top's own flip-flops and the eight slice clock pins. The
 insertion delay is given in the Liberty view of each revision, and the chip
 tree must be balanced to the view of the revision that it takes. The core
 clock's skew inside the block is limited to 100 ps across both levels, and
-run 20 read 99.4 ps at SS and 61.7 ps at FF on flat timing. Flat timing of
-run 20 also reads hold at FF 11.0 ps short on slice 7's outputs into the
-top's scheduler registers, which the slice's view does not show; the chip
-sees the block's ports only, but this stays open inside the block.
+run 22 reads 103.1 ps at SS (over the limit, open) and 61.8 ps at FF on
+flat timing. Flat setup and hold are met at both corners (hold +2.6 ps at
+FF); the slice's view gives a clock-to-output about 16 ps longer than flat
+timing at FF, since it keeps only the latest arrival, and the top's repair
+allows for that. A chip that times the block by its own view sees the
+block's ports only.
 
 The block is timed at the SS corner (0.63 V, 100 C) and, for hold, also at
 FF, with 5% OCV and the uncertainties of Table 1. Every input, the clocks
@@ -319,7 +325,7 @@ shares and the drops that sign-off measured.
                     pins                        (run r5)                      (run r5 ECO)
    ``lusk_tdu``     2% (12.6 mV), from the      0.832% VDD (5.24 mV at        not yet run
                     bumps to slice pins and     ``u_slice0``), 0.815% VSS
-                    top cells                   (run 20)
+                    top cells                   (run 22)
    ===============  ==========================  ============================  ============================
 
 8. Scan

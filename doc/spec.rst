@@ -515,7 +515,11 @@ database, moving only new and resized cells. It works in two rounds: the
 first repairs on the routing stage's extraction, with placement estimates for
 the nets it changes, and routes those nets again; the second repairs slew,
 hold and clock drivers once more on the first round's own extraction and
-routes again only what it touched. Run 20 had only the first round, and one
+routes again only what it touched. A data net that ``repair_design`` leaves
+over its margin there gets a buffer halfway to its slow loads. The first
+route is written out and extracted in a process of its own, since
+extraction takes the router's patches off the wires of the session that
+runs it (run 21: 24,824 minimum-area markers at sign-off). Run 20 had only the first round, and one
 net that its route sent round a 220 um loop read 403 ps at sign-off, while
 hold at FF fell from +20.0 ps at the repair's estimate to +4.5 ps after the
 route. The repair times the slices' clock-to-output arcs early at 0.87 rather

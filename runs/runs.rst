@@ -205,3 +205,21 @@ column.
      - 0
      - 4,798.9
      - `top_r20_route.rst`
+   * - lusk_tdu
+     - GDS, run 21 (repair stage in two rounds on run 20's route), sign-off stopped: routing (patches taken off by the stage's own extraction)
+     - +13.8
+     - 0
+     - +17.9 (slices derated)
+     - 0
+     - 0 (router); 24,824 M2 minimum-area markers at sign-off
+     - n/a
+     - `top_r22_repair.rst`
+   * - lusk_tdu
+     - GDS, run 22 (first route extracted apart), whole sign-off PASS
+     - +13.7
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 4,821.4
+     - `top_r22_repair.rst`

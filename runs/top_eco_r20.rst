@@ -74,3 +74,38 @@ The slice's cure, routing every signal net but the clock's again, costs a
 whole detailed route of the top (about 45 minutes on 10 threads). The
 script takes it as ``TOP_ECO_REROUTE=all`` since this landing; it has not
 run at the top.
+
+4. A second try on run 20, with the two-round script
+====================================================
+
+Run 20 stays the base of this try: run 22, the base that the late change
+must finally start from, was still being built. The script of commit
+``af8b27a`` (slices' arcs timed early at 0.87, a second round on the first
+route's extraction, slow nets split in that round) ran on 4 threads beside
+run 22 and its sign-off, with the touched nets alone routed again::
+
+   make top-late-eco TOP_THREADS=4 BASE_TOP=build/lusk_tdu_r20 TOP_ECO_OUT=build/lusk_tdu_eco_trial \
+     TOP_BASE_PARASITICS=build/lusk_tdu_r20_par TOP_ECO_REROUTE=touched
+
+With the slices derated, seventeen hold endpoints fall short at FF, where
+the view alone had shown two::
+
+   eco_before
+   SS     slew nets   76 pins  250  hold endpoints short    0  setup WNS    10.7  hold WNS   12.4 ps
+   FF     slew nets    4 pins    8  hold endpoints short   17  setup WNS   204.5  hold WNS  -19.9 ps
+   [INFO RSZ-0046] Found 84 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 81 hold buffers.
+   eco: 594 added, 58 resized, 0 removed, 8 moved
+   eco: 652 of 35656 cells changed (1.83%)
+   eco: 5849 nets to route again
+
+Its detailed route stopped on DRT-1231 at the same pin as the first try,
+``u_xbar.queue[219]_reg/SE``, and the script's second attempt started
+afresh. In that attempt's first pass the kernel stopped the router at
+19.3 GB (out of memory), while run 22's sign-off and project checks ran
+beside it, so this try too has no routed database. An earlier try of the same script on run 21 (its
+first round splitting slow nets too) changed 2.69% of the top's instances
+before routing, 415 of them split buffers on nets whose placement estimate
+read high, and stopped in its route on a clock net whose wire had lost its
+patches (DRT-0206); split buffers now come only in the second round, on
+extracted wires.
