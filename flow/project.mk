@@ -90,7 +90,12 @@ ci:
 # still leaves the parasitics and report that later steps read.
 .PHONY: signoff signoff-steps
 
-LAYOUT_THREADS ?= 8
+# Each layout runs on the thread count of the run that signed it off
+# (slice r5: 5, its late change: 4, top runs 20 and 22 and the top's late
+# change: 10), so that the release repeats those runs.
+SLICE_THREADS     ?= 5
+SLICE_ECO_THREADS ?= 4
+TOP_LAYOUT_THREADS ?= 10
 REVISIONS      := tdu_slice tdu_slice_eco lusk_tdu lusk_tdu_eco
 TOP_ECO_OUT    ?= build/lusk_tdu_eco
 SIGNOFF_OUT    := build/signoff
@@ -150,17 +155,17 @@ signoff-lusk_tdu_eco-handoff:             signoff-lusk_tdu_eco-signoff
 # Layouts with their timing views. The slice's ECO reads the parasitics
 # of the slice's sign-off run, and the top's ECO those of the top's.
 signoff-tdu_slice-layout:
-	$(MAKE) --no-print-directory DESIGN=tdu_slice NUM_THREADS=$(LAYOUT_THREADS) views $(call step,tdu_slice/layout)
+	$(MAKE) --no-print-directory DESIGN=tdu_slice NUM_THREADS=$(SLICE_THREADS) views $(call step,tdu_slice/layout)
 
 signoff-tdu_slice_eco-layout:
-	$(MAKE) --no-print-directory NUM_THREADS=$(LAYOUT_THREADS) slice-eco-views $(call step,tdu_slice_eco/layout)
+	$(MAKE) --no-print-directory NUM_THREADS=$(SLICE_ECO_THREADS) slice-eco-views $(call step,tdu_slice_eco/layout)
 
 signoff-lusk_tdu-layout:
-	$(MAKE) --no-print-directory TOP_THREADS=$(LAYOUT_THREADS) top-level-views $(call step,lusk_tdu/layout)
+	$(MAKE) --no-print-directory TOP_THREADS=$(TOP_LAYOUT_THREADS) top-level-views $(call step,lusk_tdu/layout)
 
 signoff-lusk_tdu_eco-layout:
-	{ $(MAKE) --no-print-directory TOP_THREADS=$(LAYOUT_THREADS) top-late-eco && \
-	  $(MAKE) --no-print-directory TOP_THREADS=$(LAYOUT_THREADS) top-late-eco-views; } $(call step,lusk_tdu_eco/layout)
+	{ $(MAKE) --no-print-directory TOP_THREADS=$(TOP_LAYOUT_THREADS) top-late-eco && \
+	  $(MAKE) --no-print-directory TOP_THREADS=$(TOP_LAYOUT_THREADS) top-late-eco-views; } $(call step,lusk_tdu_eco/layout)
 
 # Sign-off, one folder for each revision
 SIGNOFF_VARS_lusk_tdu = -D top_out=$(TOP_OUT) -D slice_views=$(TOP_VIEWS)
@@ -234,13 +239,13 @@ handoff_mode_sdc = $(shell $(PYTHON) -c 'import sys, tomllib; \
 handoff_sdc      = $(sort $(handoff_mode_sdc) $(if $(handoff_mode_sdc),$(shell sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $(handoff_mode_sdc))))
 
 handoff:
-	$(MAKE) --no-print-directory DESIGN=tdu_slice NUM_THREADS=$(LAYOUT_THREADS) views
+	$(MAKE) --no-print-directory DESIGN=tdu_slice NUM_THREADS=$(SLICE_THREADS) views
 	$(MAKE) --no-print-directory handoff-copy-tdu_slice
-	$(MAKE) --no-print-directory NUM_THREADS=$(LAYOUT_THREADS) slice-eco-views
+	$(MAKE) --no-print-directory NUM_THREADS=$(SLICE_ECO_THREADS) slice-eco-views
 	$(MAKE) --no-print-directory handoff-copy-tdu_slice_eco
-	$(MAKE) --no-print-directory TOP_THREADS=$(LAYOUT_THREADS) top-level-views
+	$(MAKE) --no-print-directory TOP_THREADS=$(TOP_LAYOUT_THREADS) top-level-views
 	$(MAKE) --no-print-directory handoff-copy-lusk_tdu
-	$(MAKE) --no-print-directory TOP_THREADS=$(LAYOUT_THREADS) top-late-eco-views
+	$(MAKE) --no-print-directory TOP_THREADS=$(TOP_LAYOUT_THREADS) top-late-eco-views
 	$(MAKE) --no-print-directory handoff-copy-lusk_tdu_eco
 
 # The finish stage merges the slice's GDS, so it is copied first.

@@ -19,7 +19,7 @@ LEVEL_INPUTS_lusk_tdu := flow/top_place_hook.tcl flow/top_scan_stitch.tcl flow/t
 CTS_INPUTS_lusk_tdu   := flow/top_cts_hook.tcl
 
 TOP_OUT   := build/lusk_tdu
-TOP_THREADS ?= 8
+TOP_THREADS ?= 10
 
 # Run 13 read hold -10.2 ps at FF in flat timing on slice outputs into top
 # registers, which the slice's view showed as met, and the late change adds
