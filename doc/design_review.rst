@@ -316,3 +316,32 @@ tools' lines and the figures before and after.
        a process of its own, since extraction takes the router's patches
        off the wires (run 21's layout read 24,824 minimum-area markers).
      - Top run 22, sign-off (electrical, routing).
+   * - P14
+     - The slice's late change, with every signal net routed again, put an
+       M2 wire on the track at y = 0.225 um, under the lower edge of the base
+       abstract's obstruction box (0.256 um), so the ECO slice's abstract
+       differed from the one the top was built with; the top's late change
+       was made with the base's abstract and sign-off's ``macros`` check
+       failed on it (first ECO revision on top run 22).
+     - The slice's ECO blocks, on every routing layer while it routes, the
+       bands of the die outside the base's obstruction box that hold no
+       signal pin, and frees them before its views; the top's ECO requires
+       the ECO slice's abstract to equal the base top's byte for byte.
+     - Slice ECO of this session (abstract compared by make); top ECO's
+       ``macros`` check in its next sign-off run.
+   * - P15
+     - ``repair_design`` left output ports alone: after the late change's
+       second round, 38 output ports read over the repair's 101.2 ps and
+       four over 110 ps (``eng7_ref_data[39]`` 112.3 ps from a ``BUFx2``
+       port buffer).
+     - The second round gives each output port still over the margin's
+       limit a ``BUFx6f`` halfway from its driver.
+     - Top ECO, sign-off (electrical), in its next run.
+   * - P16
+     - The project's clock-slew and flat-timing checks read each level's
+       base SDC also for an ECO revision, so the ECO's flat hold was judged
+       at 5 ps of hold uncertainty, not 10.
+     - ``CHECK_SDC_STEM`` names the revision's SDC; ``make signoff`` sets it
+       for both ECO revisions.
+     - Slice ECO of this session, ``make checks`` (flat timing read
+       ``tdu_slice_eco_func.sdc``).

@@ -183,6 +183,27 @@ proc split_slow_nets {round} {
     puts [format "eco: net %s, %d loads over %.1f ps, buffer at (%.1f, %.1f)" $name [llength $loads] $limit $x $y]
     incr split
   }
+  # repair_design leaves output ports alone: the first ECO revision on run
+  # 22 kept 38 of them over the margin's limit and four over 110 ps
+  # (eng7_ref_data[39] 112.3 ps from a BUFx2, scan_out[12] 111.4 ps at the
+  # end of 26 um from a BUFx16f). Each gets a buffer halfway from its
+  # driver, which then drives the port; the port's net keeps its name.
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set pin [sta::get_port_pin $port]
+    if {[get_property $pin slew_max] <= $limit} continue
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set x [expr {($dx + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}]
+    set y [expr {($dy + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$tag_main -net $net -location [list $x $y] \
+      -buffer_name eco_split_${round}_$split -net_name eco_split_${round}_$split
+    puts [format "eco: port %s over %.1f ps, buffer at (%.1f, %.1f)" $name $limit $x $y]
+    incr split
+  }
   puts "eco: $split slow nets split"
 }
 

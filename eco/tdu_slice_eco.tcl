@@ -68,9 +68,75 @@ proc report_late_change {stage} {
 report_stage eco_before
 report_late_change eco_before
 
+# The routed slice's abstract stays as it was. Its obstruction is one box
+# over every layer that the slice uses, from the lowest to the highest
+# shape, and the top routes around it. The first ECO revision of run r5,
+# with every signal net routed again, put an M2 wire on the track at
+# y = 0.225 um, under the base's box (0.256 um), so its abstract differed
+# from the one the top was built with (sign-off's macros check on the
+# top's ECO). The bands of the die outside the base's box that hold no
+# signal pin are therefore blocked on every routing layer while the ECO
+# routes, and freed before the views are written.
+proc abstract_obstruction {lef} {
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\n  OBS\s+LAYER \S+ ;\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $text -> x1 y1 x2 y2]} {
+    error "eco: no obstruction box in $lef"
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+proc block_outside_abstract {lef bottom top} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDefUnits]
+  lassign [lmap value [abstract_obstruction $lef] {expr {round($value * $dbu)}}] kx1 ky1 kx2 ky2
+  set die [$block getDieArea]
+  set dx1 [$die xMin]
+  set dy1 [$die yMin]
+  set dx2 [$die xMax]
+  set dy2 [$die yMax]
+  set bands [list [list bottom $dx1 $dy1 $dx2 $ky1] [list top $dx1 $ky2 $dx2 $dy2] \
+                  [list left $dx1 $ky1 $kx1 $ky2] [list right $kx2 $ky1 $dx2 $ky2]]
+  set layers {}
+  set to [[$tech findLayer $top] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $to} {
+      lappend layers $layer
+    }
+  }
+  set obstructions {}
+  foreach band $bands {
+    lassign $band side x1 y1 x2 y2
+    if {$x2 <= $x1 || $y2 <= $y1} continue
+    set pins 0
+    foreach bterm [$block getBTerms] {
+      if {[[$bterm getNet] isSpecial]} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            incr pins
+          }
+        }
+      }
+    }
+    if {$pins} {
+      puts "eco: $side band outside the base abstract holds $pins pin shapes, left open"
+      continue
+    }
+    foreach layer $layers {
+      lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    }
+    puts [format "eco: %s band (%.3f %.3f) (%.3f %.3f) blocked on %d layers" $side \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] [llength $layers]]
+  }
+  return $obstructions
+}
+
 # Global route of the changed nets
 set bottom $::env(MIN_ROUTING_LAYER)
 set top    $::env(MAX_ROUTING_LAYER)
+set abstract_blockages [block_outside_abstract $::env(BASE_ABSTRACT) $bottom $top]
 set_routing_layers -signal $bottom-$top -clock M4-$top
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
@@ -269,6 +335,9 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
 }
 set violations [drt::detailed_route_num_drvs]
+foreach obstruction $abstract_blockages {
+  odb::dbObstruction_destroy $obstruction
+}
 odb::dbTechLayerCutEnclosureRule_destroy $enclosure
 odb::dbTechLayerCutClassRule_destroy $square_cut
 puts "eco: [dict size $touched] nets routed again"

@@ -21,6 +21,9 @@ SLICE_NETLIST ?= build/tdu_slice/final.v
 CHECK_CORNERS ?= $(CORNERS)
 CHECK_MODES   ?= func shift
 CHECK_ESTIMATE ?= 0
+# The SDC of each mode is constraints/STEM_MODE.sdc: an ECO revision is
+# checked against its own SDC (hold uncertainty 10 ps, data slew 110 ps).
+CHECK_SDC_STEM ?= $(DESIGN)
 PYTHON        ?= /usr/bin/python3
 
 CHECK_CHAINS_tdu_slice   := 2
@@ -59,8 +62,8 @@ checks checks-bad:
 check-clock-slew:
 	@mkdir -p $(CHECK_OUT)
 	env $(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNERS="$(CHECK_CORNERS)" \
-	  CHECK_MODES="$(CHECK_MODES)" CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_OUT=$(CHECK_OUT) scripts/check_clock_slew.sh \
-	  | tee $(CHECK_OUT)/clock_slew.log
+	  CHECK_MODES="$(CHECK_MODES)" CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_OUT=$(CHECK_OUT) CHECK_SDC_STEM=$(CHECK_SDC_STEM) \
+	  scripts/check_clock_slew.sh | tee $(CHECK_OUT)/clock_slew.log
 
 # The clock buffer with the most register sinks becomes the weakest buffer.
 check-clock-slew-bad:
@@ -177,7 +180,7 @@ check-flat-timing:
 	@mkdir -p $(CHECK_OUT)
 	env VT_LIST="$(VT_LIST)" DESIGN=$(DESIGN) CHECK_CORNERS="$(CHECK_CORNERS)" CHECK_ESTIMATE=$(CHECK_ESTIMATE) \
 	  CHECK_OUT=$(CHECK_OUT) SLICE_MACROS="$(MACROS_tdu_slice)" TOP_BLOCK_VIEWS="$(BLOCK_VIEWS_lusk_tdu)" \
-	  scripts/check_flat_timing.sh | tee $(CHECK_OUT)/flat_timing.log
+	  CHECK_SDC_STEM=$(CHECK_SDC_STEM) scripts/check_flat_timing.sh | tee $(CHECK_OUT)/flat_timing.log
 
 # The slice's first clock leaf buffer becomes a delay cell.
 check-flat-timing-bad:

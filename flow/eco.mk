@@ -2,7 +2,7 @@
 # eco.mk  Late change on a copy of the routed slice
 # ----------------------------------------------------------------------
 
-.PHONY: slice-eco slice-eco-views check-eco-changes check-eco-changes-bad
+.PHONY: slice-eco slice-eco-views check-eco-changes check-eco-changes-bad check-keep-abstract-bad
 
 # Base layout, its sign-off parasitics, and the ECO's own folder. The
 # parasitics are those of the base's own sign-off run, so that run comes
@@ -23,13 +23,14 @@ ECO_REROUTE     ?= all
 
 ECO_ENV = $(FLOW_ENV) DESIGN=tdu_slice LEVEL=slice MACROS="$(MACROS_tdu_slice)" BLOCKS= \
   OUT=$(ECO_OUT) SDC=constraints/tdu_slice_eco_func.sdc SDC_SHIFT=constraints/tdu_slice_eco_shift.sdc \
-  BASE_PARASITICS=$(BASE_PARASITICS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE)
+  BASE_PARASITICS=$(BASE_PARASITICS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) \
+  BASE_ABSTRACT=$(BASE)/tdu_slice.lef
 
 # The ECO works on its own copy of the base's final database and only
 # reads the base folder, so the base still rebuilds exactly.
 slice-eco: $(ECO_OUT)/7_final.odb
 
-$(ECO_OUT)/7_final.odb: $(BASE)/7_final.odb eco/tdu_slice_eco.tcl \
+$(ECO_OUT)/7_final.odb: $(BASE)/7_final.odb $(BASE)/tdu_slice.lef eco/tdu_slice_eco.tcl \
                         constraints/tdu_slice_eco_func.sdc constraints/tdu_slice_func.sdc
 	@mkdir -p $(ECO_OUT)/logs
 	cp $(BASE)/7_final.odb $(ECO_OUT)/base.odb
@@ -37,10 +38,26 @@ $(ECO_OUT)/7_final.odb: $(BASE)/7_final.odb eco/tdu_slice_eco.tcl \
 	@env $(ECO_ENV) openroad -no_init -exit eco/tdu_slice_eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1 || \
 	  { tail -40 $(ECO_OUT)/logs/eco.log; echo "tdu_slice_eco: eco failed, log $(ECO_OUT)/logs/eco.log"; exit 1; }
 
+# The abstract written from the ECO layout has its obstruction boxes from
+# its own lowest to highest shapes; it takes the base's boxes, and fails,
+# unless each of its own lies inside them (scripts/keep_abstract_obstructions.py).
 slice-eco-views: $(ECO_OUT)/7_final.odb
 	@echo "tdu_slice_eco: views, log $(ECO_OUT)/logs/views.log"
 	@env $(ECO_ENV) openroad -no_init -exit flow/views.tcl > $(ECO_OUT)/logs/views.log 2>&1 || \
 	  { tail -40 $(ECO_OUT)/logs/views.log; echo "tdu_slice_eco: views failed, log $(ECO_OUT)/logs/views.log"; exit 1; }
+	mv $(ECO_OUT)/tdu_slice.lef $(ECO_OUT)/tdu_slice.routed.lef
+	$(PYTHON) scripts/keep_abstract_obstructions.py $(ECO_OUT)/tdu_slice.routed.lef $(BASE)/tdu_slice.lef $(ECO_OUT)/tdu_slice.lef
+
+# Bad input: the base's abstract with its lower obstruction edge at
+# 0.211 um, as in the first ECO revision of run r5.
+check-keep-abstract-bad:
+	@mkdir -p build/checks/bad
+	sed -e 's/^\(     RECT  [0-9.]* \)[0-9.]*\( .*\)$$/\10.211\2/' $(BASE)/tdu_slice.lef > build/checks/bad/abstract_below.lef
+	@if $(PYTHON) scripts/keep_abstract_obstructions.py build/checks/bad/abstract_below.lef $(BASE)/tdu_slice.lef \
+	     build/checks/bad/abstract_kept.lef > build/checks/bad/keep_abstract.log 2>&1; then \
+	  echo "$@: the check did not fail on its bad input"; exit 1; fi
+	@grep -q "^FAIL containment" build/checks/bad/keep_abstract.log || { echo "$@: no containment failure"; exit 1; }
+	@echo "$@: fails on its bad input at containment, as it must"
 
 # ----------------------------------------------------------------------
 # Changed instances against the specification's 3%
@@ -108,22 +125,19 @@ top-late-eco-views: $(TOP_ECO_OUT)/7_final.odb
 	  { tail -40 $(TOP_ECO_OUT)/logs/views.log; echo "lusk_tdu_eco: views failed, log $(TOP_ECO_OUT)/logs/views.log"; exit 1; }
 
 # ECO slice views, copied only when their content changes. The base
-# database holds the abstract of the slice that it was built with, so the
-# ECO slice's abstract must equal it outside its obstructions. Those are
-# one box over every layer that the slice uses, and in the ECO revision of
-# run r5 a new cell in the lowest row moved its lower edge from 0.256 to
-# 0.211 um, inside the outline. The top's ECO keeps the base's abstract,
-# and sign-off's DRC of the merged GDS judges the edge.
-ABSTRACT_WITHOUT_OBSTRUCTIONS = sed -e '/^  OBS/,/^  END$$/d'
-
+# database holds the abstract of the slice that it was built with, and the
+# ECO slice's abstract must equal it, obstructions included: the slice's
+# ECO keeps its wires inside the base's obstruction box
+# (eco/tdu_slice_eco.tcl gives the reason), so the top's ECO is made and
+# judged with the ECO slice's own abstract.
 $(TOP_ECO_VIEWS)/tdu_slice.lef: FORCE
 	@test -f $(SLICE_ECO_VIEWS)/tdu_slice.lef || \
 	  { echo "lusk_tdu_eco: no $(SLICE_ECO_VIEWS)/tdu_slice.lef; run make slice-eco-views"; exit 1; }
-	@cmp -s <($(ABSTRACT_WITHOUT_OBSTRUCTIONS) $(SLICE_ECO_VIEWS)/tdu_slice.lef) \
-	        <($(ABSTRACT_WITHOUT_OBSTRUCTIONS) $(BASE_TOP)/views/tdu_slice.lef) || \
-	  { echo "lusk_tdu_eco: the ECO slice's abstract differs from the base top's $(BASE_TOP)/views/tdu_slice.lef"; exit 1; }
+	@cmp -s $(SLICE_ECO_VIEWS)/tdu_slice.lef $(BASE_TOP)/views/tdu_slice.lef || \
+	  { echo "lusk_tdu_eco: the ECO slice's abstract differs from the base top's $(BASE_TOP)/views/tdu_slice.lef"; \
+	    diff $(SLICE_ECO_VIEWS)/tdu_slice.lef $(BASE_TOP)/views/tdu_slice.lef | head -10; exit 1; }
 	@mkdir -p $(TOP_ECO_VIEWS)
-	@cmp -s $(BASE_TOP)/views/tdu_slice.lef $@ || cp $(BASE_TOP)/views/tdu_slice.lef $@
+	@cmp -s $(SLICE_ECO_VIEWS)/tdu_slice.lef $@ || cp $(SLICE_ECO_VIEWS)/tdu_slice.lef $@
 
 $(TOP_ECO_VIEWS)/tdu_slice_%.lib: FORCE
 	@test -f $(SLICE_ECO_VIEWS)/tdu_slice_$*.lib || \

@@ -178,11 +178,11 @@ signoff-%-signoff:
 # Project checks. An ECO revision keeps its base's floorplan and scan
 # chains, and the top's ECO is timed flat with the ECO slice.
 CHECKS_tdu_slice     = DESIGN=tdu_slice
-CHECKS_tdu_slice_eco = DESIGN=tdu_slice OUT=$(ECO_OUT) CHECK_OUT=build/checks/tdu_slice_eco \
+CHECKS_tdu_slice_eco = DESIGN=tdu_slice OUT=$(ECO_OUT) CHECK_OUT=build/checks/tdu_slice_eco CHECK_SDC_STEM=tdu_slice_eco \
   CHECK_FLOORPLAN_DB=$(SLICE_OUT)/2_floorplan.odb \
   NETLIST_tdu_slice=$(ECO_OUT)/final.v SPEF_tdu_slice=$(ECO_OUT)/final.spef
 CHECKS_lusk_tdu      = DESIGN=lusk_tdu
-CHECKS_lusk_tdu_eco  = DESIGN=lusk_tdu OUT=$(TOP_ECO_OUT) CHECK_OUT=build/checks/lusk_tdu_eco BLOCK_VIEWS=$(ECO_OUT) \
+CHECKS_lusk_tdu_eco  = DESIGN=lusk_tdu OUT=$(TOP_ECO_OUT) CHECK_OUT=build/checks/lusk_tdu_eco CHECK_SDC_STEM=lusk_tdu_eco BLOCK_VIEWS=$(ECO_OUT) \
   SLICE_NETLIST=$(ECO_OUT)/final.v NETLIST_tdu_slice=$(ECO_OUT)/final.v SPEF_tdu_slice=$(ECO_OUT)/final.spef \
   NETLIST_lusk_tdu=$(TOP_ECO_OUT)/final.v SPEF_lusk_tdu=$(TOP_ECO_OUT)/final.spef \
   'CHECK_REPORTS_lusk_tdu=lusk_tdu=$(TOP_OUT)/reports/scan_chains.txt tdu_slice=$(SLICE_OUT)/reports/scan_chains.txt'

@@ -11,7 +11,7 @@ mkdir -p "$CHECK_OUT"
 for corner in $CHECK_CORNERS; do
   for mode in $CHECK_MODES; do
     log=$CHECK_OUT/clock_slew_${mode}_$corner.log
-    env CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_SDC=constraints/${DESIGN}_$mode.sdc OUT=$CHECK_OUT \
+    env CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_SDC=constraints/${CHECK_SDC_STEM:-$DESIGN}_$mode.sdc OUT=$CHECK_OUT \
       timeout 1800 openroad -no_init -threads 2 -exit scripts/check_clock_slew.tcl > "$log" 2>&1
     status=$?
     grep -E '^(PASS|FAIL|NOTE|  over)' "$log"

@@ -82,7 +82,7 @@ fi
 for corner in $CHECK_CORNERS; do
   log=$CHECK_OUT/flat_timing_$corner.log
   env FLAT_TOP=$DESIGN FLAT_NETLISTS="$netlists" FLAT_SPEF=${spef[$DESIGN]} FLAT_BLOCK_SPEF="$block_spef" \
-    FLAT_BLOCK=tdu_slice FLAT_SDC=constraints/${DESIGN}_func.sdc FLAT_CORNER=$corner MACROS="$SLICE_MACROS" \
+    FLAT_BLOCK=tdu_slice FLAT_SDC=constraints/${CHECK_SDC_STEM:-$DESIGN}_func.sdc FLAT_CORNER=$corner MACROS="$SLICE_MACROS" \
     timeout 3600 sta -no_init -threads 2 -exit scripts/check_flat_timing.tcl > "$log" 2>&1
   status=$?
   grep -E '^(PASS|FAIL|NOTE)' "$log"
