@@ -48,14 +48,16 @@ slice-eco-views: $(ECO_OUT)/7_final.odb
 	mv $(ECO_OUT)/tdu_slice.lef $(ECO_OUT)/tdu_slice.routed.lef
 	$(PYTHON) scripts/keep_abstract_obstructions.py $(ECO_OUT)/tdu_slice.routed.lef $(BASE)/tdu_slice.lef $(ECO_OUT)/tdu_slice.lef
 
-# Bad input: the base's abstract with its lower obstruction edge at
-# 0.211 um, as in the first ECO revision of run r5.
+# Bad input: an abstract whose boxes reach 45 nm below the base's, as the
+# first ECO revision of run r5 did; a good one lies inside them.
 check-keep-abstract-bad:
 	@mkdir -p build/checks/bad
-	sed -e 's/^\(     RECT  [0-9.]* \)[0-9.]*\( .*\)$$/\10.211\2/' $(BASE)/tdu_slice.lef > build/checks/bad/abstract_below.lef
-	@if $(PYTHON) scripts/keep_abstract_obstructions.py build/checks/bad/abstract_below.lef $(BASE)/tdu_slice.lef \
-	     build/checks/bad/abstract_kept.lef > build/checks/bad/keep_abstract.log 2>&1; then \
+	$(PYTHON) scripts/keep_abstract_obstructions.py tests/cases/abstract_inside.lef tests/cases/abstract_base.lef \
+	  build/checks/bad/abstract_inside_kept.lef
+	@if $(PYTHON) scripts/keep_abstract_obstructions.py tests/cases/abstract_below.lef tests/cases/abstract_base.lef \
+	     build/checks/bad/abstract_below_kept.lef > build/checks/bad/keep_abstract.log 2>&1; then \
 	  echo "$@: the check did not fail on its bad input"; exit 1; fi
+	@test ! -f build/checks/bad/abstract_below_kept.lef || { echo "$@: an abstract was written for the bad input"; exit 1; }
 	@grep -q "^FAIL containment" build/checks/bad/keep_abstract.log || { echo "$@: no containment failure"; exit 1; }
 	@echo "$@: fails on its bad input at containment, as it must"
 

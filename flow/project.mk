@@ -34,7 +34,7 @@ ci-function-top:
 
 ci-flow:
 	$(MAKE) NUM_THREADS=4 ci-place
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-keep-abstract-bad
 	$(MAKE) DESIGN=tdu_slice NUM_THREADS=4 place
 
 check-floorplan:

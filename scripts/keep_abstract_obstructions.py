@@ -12,7 +12,8 @@ abstract. This script checks that the ECO abstract equals the base's
 outside the OBS section, that it obstructs the same layers, and that each
 of its boxes lies inside the base's box on the same layer; only then does
 it write the ECO abstract with the base's OBS section (to OUT_LEF, or in
-place). Any other difference fails, and nothing is written.
+place). Any other difference (comment lines aside) fails, and nothing is
+written.
 """
 
 import re
@@ -20,6 +21,11 @@ import sys
 
 OBS = re.compile(r"^  OBS\n.*?^  END\n", re.S | re.M)
 RECT = re.compile(r"LAYER (\S+) ;\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+
+
+def content(text):
+    """The abstract without its OBS section and its comment lines"""
+    return [line for line in OBS.sub("", text).splitlines() if not line.lstrip().startswith("#")]
 
 
 def obstruction(text, name):
@@ -46,7 +52,7 @@ def main():
     eco_section, eco_boxes = obstruction(eco_text, eco_path)
     base_section, base_boxes = obstruction(base_text, base_path)
 
-    if OBS.sub("", eco_text) != OBS.sub("", base_text):
+    if content(eco_text) != content(base_text):
         raise SystemExit("FAIL abstract: the ECO abstract differs from the base's outside its obstructions")
     if sorted(eco_boxes) != sorted(base_boxes):
         raise SystemExit(f"FAIL layers: the ECO abstract obstructs {sorted(eco_boxes)}, the base {sorted(base_boxes)}")
