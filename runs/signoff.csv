@@ -15,6 +15,21 @@ lusk_tdu,setup_slack_ns,0.013706
 lusk_tdu,synth_cells,22906
 lusk_tdu,timed_endpoints,19976
 lusk_tdu,wire_length_um,552874
+lusk_tdu_eco,bench_bin_stall_cycles,0
+lusk_tdu_eco,bench_drain_refs_per_cycle,7.946
+lusk_tdu_eco,bench_first_ref_cycles,9
+lusk_tdu_eco,cell_area_um2,4917.76
+lusk_tdu_eco,core_area_um2,207510
+lusk_tdu_eco,die_area_um2,208167
+lusk_tdu_eco,excepted_endpoints,562
+lusk_tdu_eco,exceptions,16
+lusk_tdu_eco,hold_slack_ns,0.008196
+lusk_tdu_eco,max_delays_ns,1.111
+lusk_tdu_eco,period_ns,1.111
+lusk_tdu_eco,setup_slack_ns,0.013116
+lusk_tdu_eco,synth_cells,22906
+lusk_tdu_eco,timed_endpoints,19976
+lusk_tdu_eco,wire_length_um,552353
 tdu_slice,bench_bin_stall_cycles,0
 tdu_slice,bench_drain_refs_per_cycle,7.946
 tdu_slice,bench_first_ref_cycles,9
@@ -41,7 +56,7 @@ tdu_slice_eco,exceptions,2
 tdu_slice_eco,hold_slack_ns,0.001596
 tdu_slice_eco,period_ns,1.111
 tdu_slice_eco,power_mw,33.8015
-tdu_slice_eco,setup_slack_ns,0.05161
+tdu_slice_eco,setup_slack_ns,0.051592
 tdu_slice_eco,synth_cells,27089
 tdu_slice_eco,timed_endpoints,25860
-tdu_slice_eco,wire_length_um,199815
+tdu_slice_eco,wire_length_um,199821

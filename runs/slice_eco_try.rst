@@ -191,3 +191,60 @@ and the whole ECO 1 hour 54 minutes. The figures above are the flow's own
 extraction of the ECO layout. The abstract written from it differs from the
 base's only in its obstruction box, whose lower edge moved from 0.256 to
 0.211 um inside the outline; pins, size and site are the same.
+
+Third revision: wires kept inside the base's abstract
+=====================================================
+
+The top's late change on run 22 was made with the base slice's abstract
+and judged with the ECO slice's, and sign-off's ``macros`` check failed on
+the difference (``runs/top_eco_r22.rst``). The ECO layout above had an M2
+wire on the track at y = 0.225 um, under the base's box. The slice's ECO
+now blocks, on M1 to M6 while it routes, the bands of the die outside the
+base's obstruction box that hold no signal pin (every signal pin is on M5
+at the north edge, inside the box), and frees them before its views; the
+views then take the base's boxes, after ``scripts/keep_abstract_obstructions.py``
+has checked that each of the ECO's own lies inside them (commits
+``2eed65c`` and ``fa98df1``)::
+
+   make -o build/tdu_slice/7_final.odb -o build/tdu_slice/tdu_slice.lef slice-eco NUM_THREADS=4
+   make -o build/tdu_slice/7_final.odb -o build/tdu_slice/tdu_slice.lef slice-eco-views NUM_THREADS=4
+
+::
+
+   eco: bottom band (0.000 0.000) (199.152 0.256) blocked on 6 layers
+   eco: left band (0.000 0.256) (2.160 75.600) blocked on 6 layers
+   eco: right band (196.992 0.256) (199.152 75.600) blocked on 6 layers
+   eco: 59 added, 13 resized, 0 removed, 3 moved
+   eco: 1861 nets touched by the change, 30707 nets to route again (ECO_REROUTE=all)
+   [INFO DRT-0199]   Number of violations = 10908.
+   [INFO DRT-0199]   Number of violations = 1537.
+   [INFO DRT-0199]   Number of violations = 1143.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 violations after detailed routing
+   eco_final
+   SS     slew nets    0 pins    0  hold endpoints short    0  setup WNS    51.6  hold WNS   10.8 ps
+   FF     slew nets    0 pins    0  hold endpoints short    0  setup WNS   338.8  hold WNS    1.6 ps
+   clock slew: 10916 pins, worst 68.2 ps, 0 over 80 ps
+   PASS containment: 12 layers inside the base's boxes, 12 smaller (LVTN, LVTP, M1, M2, M3, M4, M5, M6, RVTN, RVTP, SLVTN, SLVTP)
+
+The repair is the same as before, the route's markers nearly so. The
+layout's own boxes now start at 0.301 um, inside the base's 0.256 um, and
+the abstract written for the top equals the base top's byte for byte. The
+ECO took 1 hour 33 minutes on 4 threads, beside the release build's top
+route and the top's first ECO sign-off. The abstract check fails on its bad
+input (``make check-keep-abstract-bad``, boxes 45 nm below the base's).
+
+Whole sign-off of this revision, ``signoff run signoff/tdu_slice_eco.toml
+--record -j 4``: **SIGNOFF PASS**, 29 checks (setup +51.6 ps, hold +1.6 ps
+at 10 ps of uncertainty, 21,023 nets rerouted by sign-off's frozen
+figures). ``make check-eco-changes``::
+
+   PASS eco_changes/changed: 75 of 32595 instances (0.23%, at most 3%): 59 added, 13 resized, 3 moved
+
+``make checks`` with the revision's variables (``CHECKS_tdu_slice_eco`` in
+``flow/project.mk``, now with the ECO's own SDC): every check passes; flat
+hold +10.8 ps at SS and +1.6 ps at FF (as sign-off at 10 ps of
+uncertainty), clock slew 68.2 ps at most, clock skew 37.6 ps at SS.

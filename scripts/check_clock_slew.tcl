@@ -56,6 +56,7 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+puts "NOTE sdc: $::env(CHECK_SDC)"
 
 # The tree is built: every clock is timed through it, whether or not the
 # SDC says so, since an ideal clock reports its ideal slew at every pin.

@@ -50,6 +50,7 @@ link_design $::env(FLAT_TOP)
 
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+puts "NOTE sdc: $::env(FLAT_SDC)"
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
