@@ -327,8 +327,8 @@ tools' lines and the figures before and after.
        bands of the die outside the base's obstruction box that hold no
        signal pin, and frees them before its views; the top's ECO requires
        the ECO slice's abstract to equal the base top's byte for byte.
-     - Slice ECO of this session (abstract compared by make); top ECO's
-       ``macros`` check in its next sign-off run.
+     - Slice ECO, third revision (abstract equal to the base top's); top
+       ECO revision 2 on run 22, sign-off (macros).
    * - P15
      - ``repair_design`` left output ports alone: after the late change's
        second round, 38 output ports read over the repair's 101.2 ps and
@@ -336,12 +336,13 @@ tools' lines and the figures before and after.
        port buffer).
      - The second round gives each output port still over the margin's
        limit a ``BUFx6f`` halfway from its driver.
-     - Top ECO, sign-off (electrical), in its next run.
+     - Top ECO revision 2 on run 22, sign-off (electrical: every data pin
+       and port within 110 ps; one clock-tree pin open).
    * - P16
      - The project's clock-slew and flat-timing checks read each level's
        base SDC also for an ECO revision, so the ECO's flat hold was judged
        at 5 ps of hold uncertainty, not 10.
      - ``CHECK_SDC_STEM`` names the revision's SDC; ``make signoff`` sets it
        for both ECO revisions.
-     - Slice ECO of this session, ``make checks`` (flat timing read
-       ``tdu_slice_eco_func.sdc``).
+     - Slice ECO third revision and top ECO revision 2, ``make checks``
+       (flat hold +1.6 ps at FF, as sign-off at 10 ps).

@@ -49,8 +49,10 @@ gives the differences.
 Both revisions keep the cell names ``lusk_tdu`` and ``tdu_slice``, so a chip
 library holds one revision at a time. The GDS, netlist, Liberty and
 parasitics differ between the revisions. The late change keeps pins, outline
-and blockages, and the top's late change stops if the slice's abstract
-differs from the base slice's.
+and blockages. The slice's late change routes only inside the base
+abstract's obstruction boxes, and its abstract keeps the base's boxes once
+a check has found each of its own inside them, so both revisions of the
+slice have the same abstract; the top's late change stops if they differ.
 
 2.2 Sign-off status
 -------------------
@@ -64,20 +66,25 @@ Table 2 gives the latest sign-off run of each revision.
    =================  ========  ==============================================
    ``tdu_slice``      r5        SIGNOFF PASS, 28 checks passed, setup +43.2 ps
                                 and hold +2.6 ps at the worst corner
-   ``tdu_slice_eco``  r5 ECO    SIGNOFF PASS, 29 checks passed, setup +51.6 ps
-                                and hold +1.6 ps at the worst corner
+   ``tdu_slice_eco``  r5 ECO,   SIGNOFF PASS, 29 checks passed, setup +51.6 ps
+                      third     and hold +1.6 ps at the worst corner
    ``lusk_tdu``       22        SIGNOFF PASS, 29 checks passed, setup
                                 +13.7 ps and hold +18.3 ps; the project's
                                 clock slew (128.0 ps) and flat skew at SS
                                 (103.1 ps) checks fail
-   ``lusk_tdu_eco``   none      not routed: its tries on run 20 stopped in
-                                their detailed routes
+   ``lusk_tdu_eco``   ECO 2     SIGNOFF OPEN, 29 checks passed, setup
+                      on 22     +13.3 ps and hold +8.2 ps; ``electrical``
+                                open on one clock-tree pin (125.2 ps against
+                                110 ps, listed); the project's clock slew and
+                                flat skew at SS (114.8 ps) checks fail
    =================  ========  ==============================================
 
 The late change of the slice, on run r5, routed every signal net but the
-clock's again and read SIGNOFF PASS in a whole run with ``--record``. The
-late change of the top must start from run 22, the base top of this
-table; its tries so far started from run 20.
+clock's again and read SIGNOFF PASS in a whole run with ``--record``; its
+third revision, whose wires stay inside the base abstract's boxes, is the
+one in Table 2 (its figures equal the second's). The
+late change of the top starts from run 22, the base top of this table;
+its second revision is the one in the table (``runs/top_eco_r22.rst``).
 
 2.3 Changed instances and hold buffers
 --------------------------------------
@@ -95,15 +102,15 @@ level's cell area, from the project's checks. Table 3 gives the slice.
                                                    of cell area
    =================  ===========================  ======================  =================
    ``tdu_slice``      none (base)                  4.4%                    r5
-   ``tdu_slice_eco``  75 (59 added, 13 resized,    4.4%                    r5 ECO
+   ``tdu_slice_eco``  75 (59 added, 13 resized,    4.4%                    r5 ECO, third
                       3 moved), 0.23% of 32,595
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
 
 The slice's late change counts 75 changed instances in sign-off's frozen
 figures (its ECO run of run r5, 0.23% of run r5's 32,595), 14 of them hold
-buffers, and sign-off counted 21,018 nets rerouted, since the change routes
-every signal net but the clock's again. The hold-buffer shares are the
+buffers, and sign-off counted 21,023 nets rerouted (third revision), since
+the change routes every signal net but the clock's again. The hold-buffer shares are the
 project's targets check on each layout.
 
 Table 4 gives the top.
@@ -115,8 +122,9 @@ Table 4 gives the top.
                                                    of cell area
    =================  ===========================  ======================  =================
    ``lusk_tdu``       none (base)                  6.0%                    22
-   ``lusk_tdu_eco``   not routed (1.83% by its     not measured            try on 20
-                      script before routing)
+   ``lusk_tdu_eco``   912 (838 added, 62           5.9%                    ECO 2 on 22
+                      resized, 12 moved), 2.54%
+                      of 35,942
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
 

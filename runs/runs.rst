@@ -223,3 +223,30 @@ column.
      - 0
      - 4,821.4
      - `top_r22_repair.rst`
+   * - tdu_slice (ECO revision)
+     - GDS, third revision (wires inside the base abstract's boxes), whole sign-off PASS
+     - +51.6
+     - 0
+     - +1.6 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,950.4
+     - `slice_eco_try.rst`
+   * - lusk_tdu (ECO revision)
+     - GDS, first revision on run 22, whole sign-off FAIL (macros, electrical; power and ir stopped on a slice folder moved during the run)
+     - +13.1
+     - 0
+     - +8.2 (10 ps uncertainty, slices derated)
+     - 0
+     - 0
+     - 4,917.8
+     - `top_eco_r22.rst`
+   * - lusk_tdu (ECO revision)
+     - GDS, second revision on run 22 (ports buffered, ECO slice's abstract equal to the base's), whole sign-off OPEN (one clock-tree pin's slew, listed)
+     - +13.3
+     - 0
+     - +8.2 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,923.2
+     - `top_eco_r22.rst`

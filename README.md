@@ -17,90 +17,88 @@ and at the notch.*
 ## Status
 
 **Signed off: the slice in both revisions and the top's base revision (run 22).
-Not signed off: the top's late change; no release.** The RTL is frozen at commit
-`30929fe`. Each row names its run and the commit of its flow.
+The top's late change (`lusk_tdu_eco`) is routed and judged, with one
+sign-off item open. No release.** The RTL is frozen at commit `30929fe`.
+Each row names its run and the commit of its flow.
 
 | Revision | Run | Sign-off (whole run, `--record`) | Project checks |
 |---|---|---|---|
 | `tdu_slice` | r5 (routing stage of `2f93636`) | **SIGNOFF PASS**, 28 checks | all pass |
-| `tdu_slice_eco` | r5 ECO (`f682cb6`, `ECO_REROUTE=all`) | **SIGNOFF PASS**, 29 checks | all pass; 75 changed instances, 0.23% |
+| `tdu_slice_eco` | r5 ECO, third revision (`2eed65c`) | **SIGNOFF PASS**, 29 checks | all pass; 75 changed instances, 0.23% |
 | `lusk_tdu` | 22 (run 20's route through the repair stage of `af8b27a`, GDS script of `4c6f279`) | **SIGNOFF PASS**, 29 checks (setup +13.7 ps, hold +18.3 ps) | clock slew and flat skew at SS fail (below) |
-| `lusk_tdu_eco` | none routed: two tries on run 20 stopped in their detailed routes (`runs/top_eco_r20.rst`) | none | none |
+| `lusk_tdu_eco` | ECO revision 2 on run 22 (`fa98df1`) | **SIGNOFF OPEN**, 29 checks passed, `electrical` open (one clock-tree pin over 110 ps, listed); setup +13.3 ps, hold +8.2 ps at 10 ps | clock slew and flat skew at SS (114.8 ps) fail; 912 changed instances, 2.54% |
 
-Run 22 took run 20's routed top through a repair stage of two rounds: the
-second repairs slew, hold and clock drivers again on the first route's own
-extraction and splits nets that `repair_design` leaves slow, and both time
-the slices' clock-to-output arcs early at 0.87, since the slice's view
-keeps only the latest arrival and had hidden hold misses at the top. Its
-records are in `runs/top_r22_repair.rst`. Against run 20: no data pin over
-150 ps (was 403 ps), flat hold at FF +2.6 ps (was -11.0 ps), the idle tree
-repeater gone. Open on the top:
+The top's late change ran on run 22 this session (`runs/top_eco_r22.rst`).
+Its first revision failed sign-off on two causes, both mended: the ECO
+slice, routed again, had a wire under the lower edge of the base
+abstract's obstruction box, so its abstract differed from the one the top
+was made with (`macros`); and `repair_design` leaves output ports alone,
+so four ports stayed over 110 ps (`electrical`). The slice's late change
+now routes inside the base's boxes and keeps the base's abstract (third
+revision, SIGNOFF PASS), and the top's second round buffers slow output
+ports. The second revision changes 912 of the top's 35,942 instances (2.54% by
+sign-off's frozen figures), and its whole sign-off run reads SIGNOFF OPEN:
+29 checks pass and `electrical` fails only on the listed clock-tree pin.
+Open on the top:
 
-- Clock slew at 11 tree pins, up to 128.0 ps at SS against 80 ps (project
-  check; sign-off's own clock checks pass). Each net already has the
-  strongest tree driver; the slew is that of 70 to 205 um of M5 and M7 that
-  the tree's balancing hung leaves on. Four tries are recorded (driver
-  upsizing, a repeater halfway, leaf moves, a second round of upsizing);
-  a try that routes these nets on M6 and M7 alone was stopped before its
-  route ended, to keep the machine's memory for run 21.
-- Flat clock skew at SS 103.1 ps against 100 ps (run 20: 99.4 ps). The
-  second round's clock changes put the south edge's engine registers 3.5
-  ps earlier. FF reads 61.8 ps.
-- The late change of the top: two tries on run 20 stopped in their
-  detailed routes (DRT-1231 at `u_xbar.queue[219]_reg/SE`, retried by the
-  script; the retry of this session's try was stopped by the machine's
-  memory limit beside run 22's sign-off), and one on run 21 stopped on a
-  wire that had lost its patches, so `lusk_tdu_eco` has no layout, views or
-  sign-off. Its repair changed 1.83% of the top's instances before
-  routing. It must now start from run 22.
+- Clock slew at 11 tree pins of the base, up to 128.0 ps at SS against
+  80 ps (project check; sign-off's own clock checks pass). Each net already
+  has the strongest tree driver; the slew is that of 70 to 205 um of M5 and
+  M7 that the tree's balancing hung leaves on. Four tries are recorded
+  (driver upsizing, a repeater halfway, leaf moves, a second round of
+  upsizing). In the late change, whose 110 ps limit binds every pin, one of
+  them, `wire19568/A` (125.2 ps), fails sign-off's `electrical`; the late
+  change keeps the tree's cells and places, so it is listed as pending.
+- Flat clock skew at SS 103.1 ps against 100 ps (run 22; run 20: 99.4 ps).
+  The repair stage's second round put the south edge's engine registers
+  3.5 ps earlier. FF reads 61.8 ps. In the late change 114.8 ps at SS: every
+  signal net of both levels is routed again beside the unchanged tree
+  wires, and their coupling put the latest slice register 8.6 ps later.
 - Release 1.0 (below).
 
-Found and mended this session: the repair stage's extraction had taken the
-router's patches off the wires (run 21, 24,824 minimum-area markers at
-sign-off), so the first route is extracted in a process of its own; the
-GDS script lost 6 nm at seven wire ends whose last segment lay inside the
-extension before it (run 21, five lvs items), so it mends such ends (on
-the slice's signed-off layouts it changes nothing); the top's stages did
-not hash the slice's views and the finish stage did not hash the GDS
-script. With those stamps fixed at commit `5d5d4dd`, the next make of the
-top rebuilds it from its floorplan and the next make of the slice its
-finish stage; the layouts above were built before that commit.
-
 **Release 1.0 is not made.** `make signoff` rebuilds all four layouts and
-judges each: about eleven hours in sequence on this machine, about seven
-and a half with `SIGNOFF_JOBS=3` (slice layout, top layout, the top's late
-change and its sign-off in a row), more than one working session. No run
-from a clean clone has been made, and no release commit is named.
+judges each: about eleven hours in sequence on this machine, more than one
+working session. This session started it in a clean clone of commit
+`3c2894d` with an empty build folder kept outside the repository; it
+rebuilt the slice (its sign-off read SIGNOFF PASS, 28 checks; its route is
+not byte-equal to run r5's) and the top through its detailed route, and was
+then stopped: its slice ECO by hand, since the ECO script was being
+mended, and its top repair stage by the machine's memory limit beside this
+session's top ECO. No release commit is named. Each layout step of
+`make signoff` now runs on the thread count of the run that signed it off
+(slice 5, slice ECO 4, top and top ECO 10).
 
 Closed: the specification, interface and review tables; the protocol
 models; the RTL, frozen; the testbench with all twelve runs; coverage and
 mutants at both levels, in CI; the slice in both revisions; on the top,
 every sign-off check in run 22 (SIGNOFF PASS), and the project's flat setup
-and hold, channels, scan chains and targets but the skew.
+and hold, channels, scan chains and targets but the skew; in the top's late
+change, every sign-off check but one clock-tree pin's slew, flat setup and
+hold at 10 ps of hold uncertainty, and 2.54% changed instances.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +43.2 ps (base), +51.6 ps (ECO) | slice r5, r5 ECO, sign-off |
 | Hold at SS and FF, slice | slack >= 0 | +2.6 ps at 5 ps uncertainty (base), +1.6 ps at 10 ps (ECO) | slice r5, r5 ECO, sign-off |
-| Setup, top | slack >= 0 | +13.7 ps | top 22, sign-off |
-| Hold, top | slack >= 0 | +18.3 ps (on the slices' views) | top 22, sign-off |
-| Setup and hold across both levels (flat) | slack >= 0 | setup +13.7 ps at SS; hold +10.7 ps at SS, +2.6 ps at FF | top 22, `make checks` |
-| Data-net transition | 150 ps (110 ps ECO) | slice met in both revisions; top met | slice r5, r5 ECO, top 22, sign-off |
-| Clock-net transition | 80 ps at every tree pin | slice 68.4 ps (base), 68.3 ps (ECO); top 128.0 ps at 11 pins (open) | slice r5, r5 ECO, top 22, `make checks` |
-| Core-clock skew across both levels | 100 ps | 103.1 ps at SS (open), 61.8 ps at FF | top 22, `make checks` |
+| Setup, top | slack >= 0 | +13.7 ps (base), +13.3 ps (ECO) | top 22, top ECO 2, sign-off |
+| Hold, top | slack >= 0 | +18.3 ps at 5 ps uncertainty (base), +8.2 ps at 10 ps (ECO), on the slices' views | top 22, top ECO 2, sign-off |
+| Setup and hold across both levels (flat) | slack >= 0 | base: setup +13.7 ps at SS; hold +10.7 ps at SS, +2.6 ps at FF. ECO (10 ps hold uncertainty): setup +13.3 ps; hold +14.8 ps at SS, +1.6 ps at FF | top 22, top ECO 2, `make checks` |
+| Data-net transition | 150 ps (110 ps ECO) | slice met in both revisions; top met in both (in the ECO every data pin and port; the 110 ps limit also binds the clock-tree pin `wire19568/A`, 125.2 ps, open) | slice r5, r5 ECO, top 22, top ECO 2, sign-off |
+| Clock-net transition | 80 ps at every tree pin | slice 68.4 ps (base), 68.2 ps (ECO); top 128.0 ps at 11 pins (base, open), 125.2 ps at 13 pins (ECO, open) | slice r5, r5 ECO, top 22, top ECO 2, `make checks` |
+| Core-clock skew across both levels | 100 ps | base 103.1 ps at SS (open), 61.8 ps at FF; ECO 114.8 ps at SS (open), 64.6 ps at FF | top 22, top ECO 2, `make checks` |
 | Slice utilization | 54% | 53.9% at floorplan | slice r5 |
 | Top channels | at most 12 um | 8.1 to 11.2 um | top 22, `make checks` |
 | SLVT share | at most 32% of cells | 0.4% slice, 1.7% top | slice r5, top 22 |
-| Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 6.0% top | slice r5, r5 ECO, top 22, `make checks` |
-| Changed instances, late change | at most 3% | slice 0.23% (75 of 32,595); top not routed (1.83% by the script before routing, on run 20) | r5 ECO, `make check-eco-changes`; top ECO try |
-| Static IR drop, slice share | 1% | 0.350% VDD, 0.365% VSS (base); 0.349%, 0.364% (ECO) | slice r5, r5 ECO, sign-off |
-| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.815% VSS | top 22, sign-off |
-| DRC | no class beyond a stock block's | none at either level | slice r5, r5 ECO, top 22, sign-off |
+| Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 6.0% top (base), 5.9% top (ECO) | slice r5, r5 ECO, top 22, top ECO 2, `make checks` |
+| Changed instances, late change | at most 3% | slice 0.23% (75 of 32,595); top 2.54% (912 of 35,942: 838 added, 62 resized, 12 moved) | r5 ECO, top ECO 2, `make check-eco-changes`, `make check-top-eco-changes` |
+| Static IR drop, slice share | 1% | 0.350% VDD, 0.365% VSS (base); 0.349%, 0.364% (ECO) | slice r5, r5 ECO (third revision), sign-off |
+| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.815% VSS (base); 0.832% VDD, 0.812% VSS (ECO) | top 22, top ECO 2, sign-off |
+| DRC | no class beyond a stock block's | none at either level, in either revision | slice r5, r5 ECO, top 22, top ECO 2, sign-off |
 | `drain_refs_per_cycle` | at least 7.0 | 7.946 | bench, workload |
 | `bin_stall_cycles` | 0 | 0 | bench, workload |
 | `first_ref_cycles` | at most 10 | 9 | bench, latency |
 | Slice cells | 48,000 in the limits | 27,089 synthesized with buffers | slice r5, sign-off |
-| Top cells | 30,000 in the limits | 22,906 synthesized, 35,942 routed | top 22 |
+| Top cells | 30,000 in the limits | 22,906 synthesized, 35,942 routed (base), 36,780 (ECO) | top 22, top ECO 2 |
 
 ## Tools
 
@@ -114,7 +112,7 @@ Debian package `rumur`.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (15 minutes for a clean clone here on commit 5d5d4dd): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | The test command (14 minutes for a clean clone here on commit 594d6c4, beside a sign-off run): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, and early sign-off of both levels |
 | `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
 | `make top-synth ... top-route top-eco top-finish` | The same for the top (`build/lusk_tdu/`); `top-eco` repairs clock slew, slew, setup and hold on the routed database |
 | `make slice-eco slice-eco-views` | The late change on a copy of the routed slice (`build/tdu_slice_eco/`), with its views |
