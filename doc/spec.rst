@@ -975,6 +975,14 @@ base flow repairs slew with a margin below 150 ps, so that few data nets lie
 between 110 ps and 150 ps. The base run's slew report gives that count, which
 bounds the ECO's slew work.
 
+The slice's abstract stays frozen too, since the top is built with it: the
+slice's ECO routes only inside the base abstract's obstruction boxes and
+delivers the base's abstract once a check has found each of its own boxes
+inside them. The top's ECO buffers any output port that its slew repair
+leaves over the limit, since ``repair_design`` does not repair ports.
+Measured on the closing runs: 75 changed instances in the slice (0.23%,
+run r5's ECO) and 912 in the top (2.54%, run 22's ECO revision 2).
+
 9. Verification
 ===============
 
