@@ -199,6 +199,16 @@ proc changed_cells {before} {
 }
 
 # Only the new and resized cells move: the rest is locked meanwhile.
+# Each of them keeps one free site on either side, so that no new cell
+# abuts a kept one. The router chooses the access points of the cells in a
+# row of abutting cells together, and a new cell in such a row can leave a
+# kept cell's pin with none: in the build of commit 92c1e65 the third pass
+# of the first route stopped on u_xbar.queue[42]_reg/SI, and that of the
+# second on u_scheduler.avail_count_q[20]_reg/SE, pins of kept registers
+# (DRT-1231). The retries of detailed_route_changed run in the same
+# session: their violations after the second pass grew from 273 to 528 to
+# 776, and the third route stayed at 503 and ended with scan_out[8] open
+# (DRT-0206).
 proc place_changed {changed} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -208,7 +218,13 @@ proc place_changed {changed} {
     }
   }
   keep_sites_for_hold
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -285,6 +301,9 @@ proc global_route_changed {tag} {
   }
   global_route -congestion_iterations 50 -congestion_report_file $reports/$tag.congestion.rpt
   global_connect
+  # The state ahead of the detailed route, to try the route again alone
+  global out
+  write_db $out/${tag}_groute.odb
 }
 
 # The router can stop on a pin without an access point (DRT-1231), also
