@@ -199,16 +199,6 @@ proc changed_cells {before} {
 }
 
 # Only the new and resized cells move: the rest is locked meanwhile.
-# Each of them keeps one free site on either side, so that no new cell
-# abuts a kept one. The router chooses the access points of the cells in a
-# row of abutting cells together, and a new cell in such a row can leave a
-# kept cell's pin with none: in the build of commit 92c1e65 the third pass
-# of the first route stopped on u_xbar.queue[42]_reg/SI, and that of the
-# second on u_scheduler.avail_count_q[20]_reg/SE, pins of kept registers
-# (DRT-1231). The retries of detailed_route_changed run in the same
-# session: their violations after the second pass grew from 273 to 528 to
-# 776, and the third route stayed at 503 and ended with scan_out[8] open
-# (DRT-0206).
 proc place_changed {changed} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -218,13 +208,7 @@ proc place_changed {changed} {
     }
   }
   keep_sites_for_hold
-  foreach inst $changed {
-    dpl::set_padding_inst $inst 1 1
-  }
   detailed_placement
-  foreach inst $changed {
-    dpl::set_padding_inst $inst 0 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -483,6 +467,23 @@ dict for {name entry} $before {
 puts "eco: [llength $changed] new or resized cells, $removed removed"
 place_changed $changed
 unroute_touched $before $pins_before
+
+# The first round routes every signal net but the clock's again, as the
+# late change's scripts do (eco/lusk_tdu_eco.tcl, ECO_REROUTE=all). With
+# the touched nets alone, the router stopped in its third pass on a scan
+# pin of a kept register with no access point (DRT-1231), whose net kept
+# its wires: in the build of commit 92c1e65 on u_xbar.queue[42]_reg/SI,
+# also with every new and resized cell a site away from its neighbours.
+# Its retries in the same session then started from the failed passes'
+# state (violations after the second pass 273, 528, 776), and the third
+# stayed at 503 with scan_out[8] open (DRT-0206).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: $rerouted more signal nets to route again"
 global_route_changed 6_eco
 set violations [detailed_route_changed 6_eco]
 if {$violations > 0} {
