@@ -399,6 +399,29 @@ proc split_slow_nets {limit} {
     puts [format "eco: net %s, %d loads over %.1f ps, buffer at (%.1f, %.1f)" $name [llength $loads] $limit $x $y]
     incr split
   }
+  # repair_design leaves output ports alone. In the build of commit
+  # 47615e1 the first round's route took scan_out[8] from its driver in the
+  # column gap (204.8, 42.2 um) north round u_slice0 and back along the
+  # channel below it, 266 um against the routing stage's 70 um, and the
+  # port read 316.8 ps after both rounds. Each output port over the limit
+  # gets a buffer halfway from its driver, which then drives the port (as
+  # in the top's late change); the port's net keeps its name.
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set pin [sta::get_port_pin $port]
+    if {[get_property $pin slew_max] <= $limit} continue
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set x [expr {($dx + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}]
+    set y [expr {($dy + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$tag_main -net $net -location [list $x $y] \
+      -buffer_name eco_split_$split -net_name eco_split_$split
+    puts [format "eco: port %s over %.1f ps, buffer at (%.1f, %.1f)" $name $limit $x $y]
+    incr split
+  }
   puts "eco: $split slow nets split"
 }
 
