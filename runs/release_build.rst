@@ -1,0 +1,191 @@
+=====================================================================
+make signoff from a clean checkout: builds of 92c1e65 and 47615e1
+=====================================================================
+
+Release 1.0 is made by ``make signoff`` in a clean clone, with an empty
+build folder kept outside the repository. This record holds the two
+builds made so far. Neither reached the end: the first stopped in the
+top's repair stage, which was then mended, and the second was still
+running when the working session closed. No release commit is named yet.
+
+Each layout stage is rebuilt when the content of its inputs changes (the
+flow's stamps), and each late change when its inputs are newer; every
+sign-off run and every project check runs again in each ``make signoff``.
+
+1. Build of commit 92c1e65
+==========================
+
+The build folder was filled by ``make signoff SIGNOFF_JOBS=2`` in a clean
+clone of commit ``3c2894d`` with an empty build folder, which built the
+slice and the top through its detailed route. The commits from
+``3c2894d`` to ``92c1e65`` change no input of those stages (they change
+the late change's scripts, the checks and documents), so the second
+``make signoff SIGNOFF_JOBS=2``, in a clean clone of ``92c1e65``, kept
+them and ran the rest.
+
+1.1 Slice, base revision
+------------------------
+
+The slice's route is not byte-equal to run r5's, and its whole sign-off
+run reads::
+
+   SIGNOFF PASS tdu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +46.4 ps at SS (r5: +43.2), hold +2.7 ps at FF (r5: +2.6), static
+IR drop 0.364%, 32,595 placed cells, 4,942.0 um2 of cells, wire
+200,070 um, no DRC marker beyond the stock classes. ``make checks``
+(``DESIGN=tdu_slice``): every check as expected.
+
+1.2 Slice, late change
+----------------------
+
+``eco/tdu_slice_eco.tcl`` on that slice, with the parasitics of its
+sign-off run::
+
+   eco_before
+   SS     slew nets   23 pins  184  hold endpoints short    0  setup WNS    46.4  hold WNS    6.1 ps
+   FF     slew nets    1 pins    2  hold endpoints short    1  setup WNS   346.2  hold WNS   -2.3 ps
+   [INFO RSZ-0038] Inserted 35 buffers in 26 nets.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   eco: 45 added, 14 resized, 0 removed, 3 moved
+   eco: 0 violations after detailed routing
+   eco_final
+   SS     slew nets    0 pins    0  hold endpoints short    0  setup WNS    49.9  hold WNS   11.3 ps
+   FF     slew nets    0 pins    0  hold endpoints short    0  setup WNS   339.8  hold WNS    1.4 ps
+
+Its whole sign-off run::
+
+   SIGNOFF PASS tdu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +49.9 ps, hold +1.4 ps at 10 ps of hold uncertainty.
+``make check-eco-changes``::
+
+   PASS eco_changes/changed: 62 of 32595 instances (0.19%, at most 3%): 45 added, 14 resized, 3 moved
+
+``make checks`` on the ECO revision: every check as expected. Both
+hand-off folders were written.
+
+1.3 Top
+-------
+
+The top's route ended with no violation; with its extracted wires the
+routing stage read setup -68.8 ps at SS (``u_scheduler.remaining[72]_reg``)
+and hold +2.7 ps at FF. The repair stage (``flow/eco.tcl``) repaired nine
+clock nets' drivers, 103 slew violations (106 buffers), setup to +21.6 ps
+on estimates and hold with 123 buffers: 510 new or resized cells and 990
+nets to route again. Its detailed route of those nets then stopped::
+
+   [INFO DRT-0199]   Number of violations = 273.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_xbar.queue\[42\]_reg/SI does not have access point
+   eco: no access point on u_xbar.queue\[42\]_reg, 4 nets on it and its neighbours taken off for attempt 2
+   [ERROR DRT-1231] Pin u_scheduler.avail_count_q\[20\]_reg/SE does not have access point
+   eco: no access point on u_scheduler.avail_count_q\[20\]_reg, 6 nets on it and its neighbours taken off for attempt 3
+   [INFO DRT-0199]   Number of violations = 503.     (passes 5 to 18 of attempt 3)
+   Error: checkConnectivity break, net scan_out[8]
+   [ERROR DRT-0206] checkConnectivity error.
+
+The two pins are scan pins of kept registers whose neighbours did not
+change (the saved state ahead of the route, ``6_eco_groute.odb``, has
+the same cells beside them as the routed database). Each retry runs the
+router again in the same session, and the violations after its second
+pass grew from 273 to 528 to 776: the router's state of a stopped pass
+stays with it. The late change's scripts met the same stop on scan pins
+with the touched nets alone and route every signal net but the clock's
+again (``ECO_REROUTE=all``).
+
+2. Mending the repair stage
+===========================
+
+Commit ``5a1aa1f`` kept a free site on either side of every new and
+resized cell. The stage was run again on the same route and stopped on
+the same pin in the same pass (245 violations after the second pass):
+the neighbours were not the cause, and the change was taken back.
+
+Commit ``47615e1`` has the repair stage's first round route every signal
+net but the clock's again, as the late change's scripts do, and saves the
+globally routed state ahead of each detailed route
+(``6_eco_groute.odb``, ``6_eco_second_groute.odb``).
+
+3. Build of commit 47615e1
+==========================
+
+``make signoff SIGNOFF_JOBS=3`` in the same build folder, from a clean
+clone of ``47615e1``. The slice's and the slice ECO's layouts were kept
+(their inputs unchanged), and their sign-off runs and checks ran again::
+
+   SIGNOFF PASS tdu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tdu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+3.1 Top repair stage
+--------------------
+
+First round (33,412 more signal nets taken off, 34,402 routed)::
+
+   eco: 510 new or resized cells, 0 removed
+   eco: 33412 more signal nets to route again
+   [INFO DRT-0199]   Number of violations = 8052.   (first pass)
+   [INFO DRT-0199]   Number of violations = 0.      (21st pass)
+   eco: 0 violations after detailed routing (6_eco)
+   6_eco_first
+   timing       SS setup WNS 9.6 TNS 0.0 hold WNS 25.9 TNS 0.0 ps
+   timing       FF setup WNS 192.1 TNS 0.0 hold WNS -2.4 TNS -5.0 ps
+   clock slew: 7814 pins, worst 101.8 ps, 9 over 80 ps
+
+Second round, on the first round's own extraction (touched nets only)::
+
+   eco: 2 idle tree buffers removed
+   eco: 0 clock nets repaired for slew      (seven nets over 75 ps, each driver already BUFx16f)
+   eco: 62 slow nets split
+   eco: 245 new or resized cells in the second round
+   eco: 424 nets to route again
+   eco: 0 violations after detailed routing (6_eco_second)
+   6_eco
+   cells        35743
+   cell_area    4811.9 um2
+   timing       SS setup WNS 19.5 TNS 0.0 hold WNS 30.2 TNS 0.0 ps
+   timing       FF setup WNS 200.9 TNS 0.0 hold WNS 18.3 TNS 0.0 ps
+   clock slew: 7810 pins, worst 100.3 ps, 9 over 80 ps
+
+The nine clock pins over 80 ps are the inputs of nine leaf buffers
+(``clkbuf_leaf_494`` to ``clkbuf_leaf_521``, 91.3 to 100.3 ps); run 22 had
+11 pins up to 128.0 ps.
+
+The stage's own final report at SS::
+
+   max slew
+   Pin                                    Limit    Slew   Slack
+   scan_out[8]                           150.00  316.82 -166.82 (VIOLATED)
+
+``scan_out[8]`` is an output port on the channel below ``u_slice0``
+(233.1, 0 um), driven by the BUFx16f ``wire23333`` in the column gap
+(204.8, 42.2 um). The routing stage had routed it in 70 um (M2 to M5,
+down the gap and along the channel); the first round's full reroute took
+it north round ``u_slice0`` to 81.4 um, east to 290.3 um on M6, down on
+M7 and back west on M6 in the channel: 266 um (as read from ``6_route.def``
+and ``6_eco.def``). After the first round's route the port read 340.6 ps,
+and the second round's splits act on input pins only (``repair_design``
+leaves output ports alone).
+
+3.2 Top, project checks
+-----------------------
+
+``make checks`` (``DESIGN=lusk_tdu``) failed on three::
+
+   FAIL clock_slew/func/SS: worst 100.3 ps at clkbuf_leaf_511_clk_regs/A, 9 of 7431 pins over 80 ps
+   FAIL clock_slew/func/FF: worst 96.6 ps at clkbuf_leaf_511_clk_regs/A, 9 of 7431 pins over 80 ps
+   PASS setup/SS: WNS 19.5 ps, TNS 0.0 ps
+   PASS hold/SS: WNS 11.1 ps, TNS 0.0 ps
+   PASS insertion_delay/SS: 615.4 to 736.2 ps, mean 690.3 ps over 53669 clock pins, top's own 660.0 ps over 4325 pins, slices' 693.0 ps
+   FAIL clock_skew/SS: 120.8 ps (limit 100), earliest u_scheduler.bin_entries_q[84]_reg/CLK, latest u_slice1/u_reader.g_queue[3].g_word[1].word[40]_reg/CLK
+   PASS setup/FF: WNS 200.5 ps, TNS 0.0 ps
+   PASS hold/FF: WNS 2.7 ps, TNS 0.0 ps
+   PASS clock_skew/FF: 70.2 ps (limit 100)
+   PASS hold_share: 5.8% of cell area (3843 hold* cells, 280.2 of 4811.9 um2, limit 10%)
+   FAIL flat_clock_skew/SS: 120.8 ps (limit 100)
+   checks: failed: check-clock-slew check-flat-timing check-targets
+
+Scan shift, the scan false-path check, X-propagation, the slots and every
+channel's width and use pass. The picture is
+``lusk_tdu_build_47615e1.png`` (``flow/layout_image.py`` on the finished
+database's ``7_final.boxes``).
