@@ -5,8 +5,10 @@ make signoff from a clean checkout: builds of 92c1e65 and 47615e1
 Release 1.0 is made by ``make signoff`` in a clean clone, with an empty
 build folder kept outside the repository. This record holds the two
 builds made so far. Neither reached the end: the first stopped in the
-top's repair stage, which was then mended, and the second was still
-running when the working session closed. No release commit is named yet.
+top's repair stage, which was then mended; in the second, the slice in
+both revisions passed and the top's sign-off failed on one output port's
+slew, which the repair stage now also repairs (section 4), and the top's
+late change was not run. No release commit is named yet.
 
 Each layout stage is rebuilt when the content of its inputs changes (the
 flow's stamps), and each late change when its inputs are newer; every
@@ -189,3 +191,38 @@ Scan shift, the scan false-path check, X-propagation, the slots and every
 channel's width and use pass. The picture is
 ``lusk_tdu_build_47615e1.png`` (``flow/layout_image.py`` on the finished
 database's ``7_final.boxes``).
+
+3.3 Top, sign-off
+-----------------
+
+The whole sign-off run (``signoff run signoff/lusk_tdu.toml --record``,
+about an hour)::
+
+   FAIL  electrical   7 of 13 items passed, 245 s
+           fail slew/func/SS: 1 pins over; worst scan_out[8] 0.3168 ns (at most 0.15)
+           fail slew/func/FF: 1 pins over; worst scan_out[8] 0.3036 ns (at most 0.15)
+   PASS  ir           2 of 2 items passed, 814 s
+   PASS  drc          3 of 3 items passed, 3555 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL lusk_tdu (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +19.5 ps at SS, hold +18.3 ps, 35,743 placed cells, 4,811.9 um2 of
+cells, wire 525,017 um, static IR drop 0.832% VDD (5.24 mV at
+``u_slice0``) and 0.890% VSS (5.6 mV at ``eng0_ref_data[2]_reg``), no DRC
+marker beyond the stock classes. Its figures stay in this record;
+``runs/signoff.csv`` keeps run 22's rows for the top.
+
+The top's hand-off folder was written, and the top's late change had
+just started when ``make signoff`` was stopped by hand: it could not end
+within the working session, and its base fails sign-off.
+
+4. Port buffers in the repair stage
+===================================
+
+Commit ``754576b`` adds to the second round's splits every output port
+over the round's limit (112.5 ps on extracted wires): a BUFx6f halfway
+from the port's driver, driving the port, as ``eco/lusk_tdu_eco.tcl``
+does for the late change. ``make top-eco TOP_THREADS=10`` was started on
+a copy of the build folder (the routed top of section 3 and its stamps,
+so that only the repair stage runs), beside the sign-off run of section
+3.3.

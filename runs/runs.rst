@@ -250,3 +250,39 @@ column.
      - 0
      - 4,923.2
      - `top_eco_r22.rst`
+   * - tdu_slice
+     - GDS, clean build (``make signoff``, commits 92c1e65 and 47615e1), whole sign-off PASS
+     - +46.4
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 4,942.0
+     - `release_build.rst`
+   * - tdu_slice (ECO revision)
+     - GDS, clean build, whole sign-off PASS, 0.19% changed
+     - +49.9
+     - 0
+     - +1.4 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,948.2
+     - `release_build.rst`
+   * - lusk_tdu
+     - repair stage of the clean build of 92c1e65, stopped in detailed routing (DRT-1231, then 503 violations and an open net)
+     - +21.6 (est.)
+     - n/a
+     - n/a
+     - n/a
+     - 503
+     - n/a
+     - `release_build.rst`
+   * - lusk_tdu
+     - GDS, clean build of 47615e1 (repair stage's first round routes every signal net), whole sign-off FAIL (electrical: scan_out[8] 316.8 ps)
+     - +19.5
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 4,811.9
+     - `release_build.rst`

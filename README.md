@@ -28,7 +28,7 @@ item open. Release 1.0 is not made: the top has not yet come through
 | `tdu_slice` | clean build (`make signoff`, commits `92c1e65` and `47615e1`; r5 before) | **SIGNOFF PASS**, 28 checks (setup +46.4 ps, hold +2.7 ps) | all pass |
 | `tdu_slice_eco` | clean build, as above (r5 ECO third revision before) | **SIGNOFF PASS**, 29 checks (setup +49.9 ps, hold +1.4 ps at 10 ps) | all pass; 62 changed instances, 0.19% |
 | `lusk_tdu` | 22 (run 20's route through the repair stage of `af8b27a`, GDS script of `4c6f279`) | **SIGNOFF PASS**, 29 checks (setup +13.7 ps, hold +18.3 ps) | clock slew and flat skew at SS fail (below) |
-| `lusk_tdu` | clean build of `47615e1` | **SIGNOFF_TOP_47615E1** | clock slew (100.3 ps at 9 pins) and flat skew at SS (120.8 ps) fail |
+| `lusk_tdu` | clean build of `47615e1` | **SIGNOFF FAIL**, 28 checks passed, `electrical` failed on one output port (`scan_out[8]`, 316.8 ps against 150 ps); setup +19.5 ps, hold +18.3 ps, IR 0.889% | clock slew (100.3 ps at 9 pins) and flat skew at SS (120.8 ps) fail |
 | `lusk_tdu_eco` | ECO revision 2 on run 22 (`fa98df1`) | **SIGNOFF OPEN**, 29 checks passed, `electrical` open (one clock-tree pin over 110 ps, listed); setup +13.3 ps, hold +8.2 ps at 10 ps | clock slew and flat skew at SS (114.8 ps) fail; 912 changed instances, 2.54% |
 
 **Release 1.0.** `make signoff` was run from clean clones with an empty
@@ -41,7 +41,9 @@ and its retries in the same session ended with 503 violations and
 route every signal net again; the repair stage's first round now does
 too (commit `47615e1`). In that build the top's repair stage routed clean
 in both rounds (setup +19.5 ps, hold +18.3 ps on its own extraction), and
-TOP_47615E1_SENTENCE Its project checks fail clock slew (9 leaf-buffer
+its whole sign-off run read SIGNOFF FAIL: 28 checks pass (DRC, LVS,
+levels, macros, IR drop 0.889%) and `electrical` fails on one output
+port, `scan_out[8]`, at 316.8 ps against 150 ps. Its project checks fail clock slew (9 leaf-buffer
 inputs, up to 100.3 ps against 80 ps; run 22 had 11 pins up to 128.0 ps)
 and the flat skew at SS (120.8 ps against 100 ps; FF 70.2 ps); flat setup
 (+19.5 ps) and hold (+11.1 ps at SS, +2.7 ps at FF), scan, channels and
