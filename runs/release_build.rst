@@ -226,3 +226,18 @@ does for the late change. ``make top-eco TOP_THREADS=10`` was started on
 a copy of the build folder (the routed top of section 3 and its stamps,
 so that only the repair stage runs), beside the sign-off run of section
 3.3.
+
+Its first round repeated section 3.1's figures (setup +9.6 ps, hold
+-2.4 ps at FF, clock slew 101.8 ps after the first route). The second
+round buffered 15 output ports over 112.5 ps, among them::
+
+   eco: port eng3_ref_data[4] over 112.5 ps, buffer at (211.8, 1.4)
+   eco: port scan_out[8] over 112.5 ps, buffer at (218.8, 21.2)
+   eco: port scan_out[6] over 112.5 ps, buffer at (218.6, 30.1)
+   eco: 77 slow nets split
+   eco: 260 new or resized cells in the second round
+   eco: 454 nets to route again
+
+and its detailed route had made its first pass (1,673 violations) when
+the working session closed and stopped it. The stage's result is not
+known; the next ``make signoff`` runs it again.

@@ -51,7 +51,10 @@ the other targets pass. The full reroute had taken `scan_out[8]` 266 um
 round `u_slice0` (70 um in the routing stage), and `repair_design` leaves
 output ports alone, so the port read 316.8 ps. Commit `754576b` has the
 repair stage's second round buffer such ports halfway from their drivers,
-as the top's late change does. TRY_SENTENCE No release commit is named;
+as the top's late change does; its first run, on the same route in a
+copy of the build folder, buffered 15 ports (`scan_out[8]` among them)
+and had not ended when this session closed. No
+release commit is named;
 the next step is `make signoff` from a clean clone of the last commit
 in the same build folder, where the slices' layouts and the top's up to
 its route are kept: about five and a half hours with `SIGNOFF_JOBS=3`
