@@ -27,12 +27,17 @@ ECO_ENV = $(FLOW_ENV) DESIGN=tdu_slice LEVEL=slice MACROS="$(MACROS_tdu_slice)" 
   BASE_ABSTRACT=$(BASE)/tdu_slice.lef
 
 # The ECO works on its own copy of the base's final database and only
-# reads the base folder, so the base still rebuilds exactly.
+# reads the base folder, so the base still rebuilds exactly. The abstracts
+# of an earlier ECO's views are removed first: KLayout's DEF reader, which
+# streams the GDS, reads every LEF beside the DEF, and the ECO slice's two
+# abstracts (tdu_slice.lef and tdu_slice.routed.lef) stopped the slice's
+# ECO when it ran again in the same folder ("Duplicate MACRO name").
 slice-eco: $(ECO_OUT)/7_final.odb
 
 $(ECO_OUT)/7_final.odb: $(BASE)/7_final.odb $(BASE)/tdu_slice.lef eco/tdu_slice_eco.tcl \
                         constraints/tdu_slice_eco_func.sdc constraints/tdu_slice_func.sdc
 	@mkdir -p $(ECO_OUT)/logs
+	rm -f $(ECO_OUT)/*.lef
 	cp $(BASE)/7_final.odb $(ECO_OUT)/base.odb
 	@echo "tdu_slice_eco: eco on $(BASE), log $(ECO_OUT)/logs/eco.log"
 	@env $(ECO_ENV) openroad -no_init -exit eco/tdu_slice_eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1 || \
@@ -116,6 +121,7 @@ $(TOP_ECO_OUT)/7_final.odb: $(BASE_TOP)/7_final.odb $(foreach corner,$(CORNERS),
                             eco/lusk_tdu_eco.tcl constraints/lusk_tdu_eco_func.sdc constraints/lusk_tdu_func.sdc \
                             $(TOP_ECO_VIEW_FILES)
 	@mkdir -p $(TOP_ECO_OUT)/logs
+	rm -f $(TOP_ECO_OUT)/*.lef
 	cp $(BASE_TOP)/7_final.odb $(TOP_ECO_OUT)/base.odb
 	@echo "lusk_tdu_eco: eco on $(BASE_TOP), log $(TOP_ECO_OUT)/logs/eco.log"
 	@env $(TOP_ECO_ENV) openroad -no_init -exit eco/lusk_tdu_eco.tcl > $(TOP_ECO_OUT)/logs/eco.log 2>&1 || \

@@ -90,11 +90,12 @@ ci:
 # still leaves the parasitics and report that later steps read.
 .PHONY: signoff signoff-steps
 
-# Each layout runs on the thread count of the run that signed it off
-# (slice r5: 5, its late change: 4, top runs 20 and 22 and the top's late
-# change: 10), so that the release repeats those runs.
+# Each layout runs on a pinned thread count (slice r5: 5, top runs 20 and
+# 22 and the top's late change: 10), so that a build repeats. The slice's
+# late change, which routes every signal net again, took 1 h 45 min on 4
+# threads in the release build and runs on 8, beside the top's sign-off.
 SLICE_THREADS     ?= 5
-SLICE_ECO_THREADS ?= 4
+SLICE_ECO_THREADS ?= 8
 TOP_LAYOUT_THREADS ?= 10
 REVISIONS      := tdu_slice tdu_slice_eco lusk_tdu lusk_tdu_eco
 TOP_ECO_OUT    ?= build/lusk_tdu_eco
