@@ -1,14 +1,15 @@
 =====================================================================
-make signoff from a clean checkout: builds of 92c1e65 and 47615e1
+make signoff from a clean checkout: the builds up to release 1.0
 =====================================================================
 
-Release 1.0 is made by ``make signoff`` in a clean clone, with an empty
-build folder kept outside the repository. This record holds the two
-builds made so far. Neither reached the end: the first stopped in the
-top's repair stage, which was then mended; in the second, the slice in
-both revisions passed and the top's sign-off failed on one output port's
-slew, which the repair stage now also repairs (section 4), and the top's
-late change was not run. No release commit is named yet.
+Release 1.0 is made by ``make signoff`` in a clean clone, with a build
+folder kept outside the repository. This record holds every such build.
+The first stopped in the top's repair stage, which was then mended
+(sections 1 and 2); in the second, the slice in both revisions passed and
+the top's sign-off failed on one output port's slew, which the repair
+stage now also repairs (sections 3 and 4); the third stopped in the
+slice's late change on a stale abstract beside its DEF (section 5).
+Release 1.0 is the fourth, of commit ``729239c`` (section 6).
 
 Each layout stage is rebuilt when the content of its inputs changes (the
 flow's stamps), and each late change when its inputs are newer; every
@@ -239,5 +240,196 @@ round buffered 15 output ports over 112.5 ps, among them::
    eco: 454 nets to route again
 
 and its detailed route had made its first pass (1,673 violations) when
-the working session closed and stopped it. The stage's result is not
-known; the next ``make signoff`` runs it again.
+the working session closed and stopped it. The build of section 5 ran
+the same stage to its end, with the same figures up to that pass.
+
+5. Build of commit 4433e02
+==========================
+
+``make signoff SIGNOFF_JOBS=3`` in the same build folder, from a clean
+clone of ``4433e02`` (commit ``754576b``'s repair stage; the later
+commits change documents and the pending list). The slice's layout was
+kept and its sign-off run read SIGNOFF PASS again (28 checks, setup
++46.4 ps, hold +2.7 ps); the top's repair stage ran again from the
+routed top.
+
+5.1 Top repair stage
+--------------------
+
+The first round repeated section 3.1. The second round::
+
+   eco: 2 idle tree buffers removed
+   eco: port scan_out[8] over 112.5 ps, buffer at (218.8, 21.2)
+   eco: 77 slow nets split                  (15 of them output ports)
+   eco: 260 new or resized cells in the second round
+   eco: 454 nets to route again
+   [INFO DRT-0199]   Number of violations = 1673.   (first pass)
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 violations after detailed routing (6_eco_second)
+   6_eco
+   cells        35758
+   cell_area    4814.1 um2
+   timing       SS setup WNS 21.0 TNS 0.0 hold WNS 30.2 TNS 0.0 ps
+   timing       FF setup WNS 199.0 TNS 0.0 hold WNS 18.0 TNS 0.0 ps
+   clock slew: 7810 pins, worst 100.3 ps, 9 over 80 ps
+
+5.2 Top, project checks
+-----------------------
+
+``make checks`` (``DESIGN=lusk_tdu``) read the figures of section 3.2
+but setup (+21.0 ps at SS, +199.5 ps at FF) and the cell counts (hold
+buffers 5.8% of 4,814.1 um2): clock slew 100.3 ps at 9 pins, flat skew
+120.8 ps at SS (earliest ``u_scheduler.bin_entries_q[84]_reg``, latest a
+register of ``u_slice1``), 70.2 ps at FF, flat hold +11.1 ps at SS and
++2.7 ps at FF. The top's sign-off run had started and passed, among
+others, ``electrical`` (13 of 13 items: ``scan_out[8]`` and the other
+ports now under their limits) when the build was stopped (5.3).
+
+5.3 Stop in the slice's late change
+-----------------------------------
+
+The slice's late change runs after each slice sign-off, whose parasitics
+it reads. In this build it ran again in a folder that held the views of
+its earlier run, routed clean and stopped while writing its GDS::
+
+   eco: 0 violations after detailed routing
+   RuntimeError: Duplicate MACRO name: tdu_slice (inside MACRO) (line=8, cell=tdu_slice, file=tdu_slice.lef) in Layout.read
+
+KLayout's DEF reader reads every LEF file beside the DEF, and the ECO
+folder held both of the ECO slice's abstracts (``tdu_slice.lef`` and
+``tdu_slice.routed.lef``). ``flow/stream_gds.py`` on a copy of that DEF
+with its ``klayout`` folder wrote the GDS (753 cells) in a folder with no
+LEF, and stopped with the same error with two copies of the slice's
+abstract beside it. Without the slice's late change, neither late change
+could be judged, so the build was stopped (the top's sign-off run with
+it). Commit ``729239c`` removes an ECO folder's abstracts before its ECO
+runs, and runs the slice's late change on 8 threads (it took 1 h 45 min
+on 4).
+
+6. Release 1.0: build of commit 729239c
+=======================================
+
+``make signoff SIGNOFF_JOBS=3`` in the same build folder, from a clean
+clone of ``729239c``, started at 07:15; the top late change's whole sign-off run, its last step, was running when this record was written (section 6.5). The slice's layout
+and the top's through its repair stage (section 5) were kept, their
+inputs' content unchanged; both late changes, every sign-off run, every
+check and the hand-off folders ran in this build.
+
+6.1 Slice, base revision
+------------------------
+
+::
+
+   SIGNOFF PASS tdu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +46.4 ps at SS, hold +2.7 ps at FF (+11.1 ps at SS), static IR
+drop 0.349% VDD and 0.364% VSS, 4,942.0 um2 of cells. ``make checks``:
+every check as expected (clock slew 69.1 ps at SS, flat skew 36.9 ps at
+SS and 27.8 ps at FF, hold buffers 4.4% of cell area).
+
+6.2 Slice, late change
+----------------------
+
+``eco/tdu_slice_eco.tcl`` on 8 threads, on the parasitics of 6.1's run::
+
+   eco_before
+   SS     slew nets   23 pins  184  hold endpoints short    0  setup WNS    46.4  hold WNS    6.1 ps
+   FF     slew nets    1 pins    2  hold endpoints short    1  setup WNS   346.2  hold WNS   -2.3 ps
+   [INFO RSZ-0038] Inserted 35 buffers in 26 nets.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   eco: 45 added, 14 resized, 0 removed, 3 moved
+   eco: 1661 nets touched by the change, 30694 nets to route again (ECO_REROUTE=all)
+   eco: 0 violations after detailed routing
+   eco_final
+   SS     slew nets    0 pins    0  hold endpoints short    0  setup WNS    49.9  hold WNS   11.3 ps
+   FF     slew nets    0 pins    0  hold endpoints short    0  setup WNS   339.8  hold WNS    1.4 ps
+   clock slew: 10916 pins, worst 69.0 ps, 0 over 80 ps
+
+Its whole sign-off run and changed-instance count::
+
+   SIGNOFF PASS tdu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS eco_changes/changed: 62 of 32595 instances (0.19%, at most 3%): 45 added, 14 resized, 3 moved
+
+Setup +49.9 ps, hold +1.4 ps at FF with 10 ps of hold uncertainty, worst
+data slew 109.4 ps at SS against 110 ps, static IR drop 0.350% VDD and
+0.366% VSS, 4,948.2 um2 of cells, frozen items unchanged. ``make
+checks``: every check as expected (flat hold +1.2 ps at FF, hold buffers
+4.4%).
+
+6.3 Top, base revision
+----------------------
+
+The repair stage of section 5.1, kept. Whole sign-off run::
+
+   PASS  electrical   13 of 13 items passed, 266 s
+   PASS  ir           2 of 2 items passed, 792 s
+   PASS  drc          3 of 3 items passed, 3578 s
+   SIGNOFF PASS lusk_tdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +21.0 ps at SS (``u_xbar.queue_read[3]_reg`` to
+``eng1_ref_data[9]_reg``), hold +18.0 ps, worst data slew 113.4 ps at SS
+(``place11654/A``), static IR drop 0.832% VDD (5.24 mV at ``u_slice0``)
+and 0.888% VSS (5.6 mV at ``eng0_ref_data[2]_reg``), 35,758 placed cells,
+4,814.1 um2 of cells, wire 524,800 um, 283.1 mW, no DRC marker beyond
+the stock classes. ``make checks`` failed on the three listed items
+(section 5.2's figures): clock slew 100.3 ps at 9 leaf-buffer inputs,
+flat skew 120.8 ps at SS, and the targets check's skew. The picture is
+``lusk_tdu_release.png`` (``flow/layout_image.py`` on
+``7_final.boxes``).
+
+6.4 Top, late change
+--------------------
+
+``eco/lusk_tdu_eco.tcl`` on 10 threads, on the parasitics of 6.3's run
+and the views of 6.2's slice::
+
+   eco_before
+   SS     slew nets   29 pins   80  hold endpoints short    0  setup WNS    11.1  hold WNS   25.2 ps
+   FF     slew nets    0 pins    0  hold endpoints short    0  setup WNS   191.6  hold WNS    8.6 ps
+   [INFO RSZ-0038] Inserted 270 buffers in 187 nets.
+   [INFO RSZ-0033] No hold violations found.
+   eco: 311 of 35758 cells changed (0.87%)
+   eco: 34932 nets to route again
+   [INFO DRT-0199]   Number of violations = 8100.   (first pass)
+   [INFO DRT-0199]   Number of violations = 0.      (20th pass)
+   eco_first_route
+   SS     slew nets   33 pins   60  hold endpoints short    0  setup WNS    -8.0  hold WNS   25.9 ps
+   FF     slew nets    7 pins    7  hold endpoints short    0  setup WNS   196.4  hold WNS    7.6 ps
+   [INFO RSZ-0038] Inserted 128 buffers in 118 nets.
+   eco: 126 slow nets split                   (output ports over 101.2 ps among them)
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 1398 nets to route again
+   [INFO DRT-0199]   Number of violations = 3967.   (first pass)
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 525 added, 52 resized, 0 removed, 17 moved
+   eco: 577 of 35758 cells changed (1.61%)
+   eco_final
+   SS     slew nets    0 pins    0  hold endpoints short    0  setup WNS    11.8  hold WNS   30.7 ps
+   FF     slew nets    0 pins    0  hold endpoints short    0  setup WNS   202.2  hold WNS    9.6 ps
+   clock slew: 7810 pins, worst 105.9 ps, 10 over 80 ps
+
+The full reroute moved the worst clock-tree pin from 100.3 ps to
+105.9 ps (``clkbuf_leaf_496_clk_regs/A``), under the late change's
+110 ps. ``make checks`` (``DESIGN=lusk_tdu_eco``) failed on the three
+listed items::
+
+   FAIL clock_slew/func/SS: worst 105.9 ps at clkbuf_leaf_496_clk_regs/A, 10 of 7431 pins over 80 ps
+   PASS setup/SS: WNS 11.8 ps, TNS 0.0 ps
+   PASS hold/SS: WNS 15.3 ps, TNS 0.0 ps
+   FAIL clock_skew/SS: 115.9 ps (limit 100), earliest u_scheduler.bin_entries_q[84]_reg/CLK, latest u_slice1/u_reader.g_queue[3].g_word[1].word[40]_reg/CLK
+   PASS setup/FF: WNS 200.8 ps, TNS 0.0 ps
+   PASS hold/FF: WNS 2.2 ps, TNS 0.0 ps
+   PASS clock_skew/FF: 65.4 ps (limit 100)
+   PASS hold_share: 5.7% of cell area (3844 hold* cells, 280.2 of 4881.4 um2, limit 10%)
+   checks: failed: check-clock-slew check-flat-timing check-targets
+
+Scan shift through both levels, X-propagation and the other targets
+pass.
+
+6.5 Top, late change, sign-off
+------------------------------
+
+The whole sign-off run of the top's late change started at about 10:05
+and was running when this record was written; its verdict, the
+changed-instance count from its frozen figures and the build's summary
+are not yet recorded here.

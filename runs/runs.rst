@@ -286,3 +286,39 @@ column.
      - 0
      - 4,811.9
      - `release_build.rst`
+   * - tdu_slice
+     - GDS, release 1.0 (``make signoff``, commit 729239c), whole sign-off PASS
+     - +46.4
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 4,942.0
+     - `release_build.rst`
+   * - tdu_slice (ECO revision)
+     - GDS, release 1.0, whole sign-off PASS, 0.19% changed
+     - +49.9
+     - 0
+     - +1.4 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,948.2
+     - `release_build.rst`
+   * - lusk_tdu
+     - GDS, release 1.0 (repair stage of 4433e02's build, with port buffers), whole sign-off PASS
+     - +21.0
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 4,814.1
+     - `release_build.rst`
+   * - lusk_tdu (ECO revision)
+     - GDS, release 1.0, ECO script 577 changed (1.61%); whole sign-off running at this commit
+     - +11.8 (ECO extraction)
+     - 0
+     - +9.6 (ECO extraction, 10 ps uncertainty)
+     - 0
+     - 0
+     - 4,881.4
+     - `release_build.rst`

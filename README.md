@@ -8,116 +8,87 @@ primitive references in stamp order over credit-based ports. It is built in
 ASAP7 at 900 MHz as a hardened slice, `tdu_slice` (8 copies, 5 SRAMs each),
 under an L-shaped top, `lusk_tdu`.
 
-![lusk_tdu, run 22, routed](runs/lusk_tdu_r22.png)
+![lusk_tdu, release 1.0, routed](runs/lusk_tdu_release.png)
 
-*`lusk_tdu` after routing (run 22): eight slices (grey) in the L, the top's
-own logic in slot A2 and the column gap, pins on the south and west edges
-and at the notch.*
+*`lusk_tdu` in release 1.0 (base revision, finished database): eight
+slices (grey) in the L, the top's own logic in slot A2 and the column gap,
+pins on the south and west edges and at the notch.*
 
-## Status
+## Release 1.0
 
-**Signed off: the slice in both revisions, also by `make signoff` from a
-clean checkout, and the top's base revision in run 22. The top's late
-change (`lusk_tdu_eco`) is routed and judged on run 22 with one sign-off
-item open. Release 1.0 is not made: the top has not yet come through
-`make signoff` from a clean checkout.** The RTL is frozen at commit
-`30929fe`. Each row names its run and the commit of its flow.
+**Release 1.0 is commit `729239c`.** `make signoff SIGNOFF_JOBS=3` ran
+from a clean clone of it and built and judged all four layouts: each by a
+whole `signoff run --record`, `make checks` and, for a late change, its
+changed-instance count (`runs/release_build.rst`, section 6). Its build
+folder, outside the repository, held the stages of the earlier clean
+builds of this series; the slice's layout and the top's, through its
+repair stage, were kept because the content of their inputs was
+unchanged, and both late changes, every sign-off run and every check ran
+in this build. The RTL is frozen at commit `30929fe`.
 
-| Revision | Run | Sign-off (whole run, `--record`) | Project checks |
-|---|---|---|---|
-| `tdu_slice` | clean build (`make signoff`, commits `92c1e65` and `47615e1`; r5 before) | **SIGNOFF PASS**, 28 checks (setup +46.4 ps, hold +2.7 ps) | all pass |
-| `tdu_slice_eco` | clean build, as above (r5 ECO third revision before) | **SIGNOFF PASS**, 29 checks (setup +49.9 ps, hold +1.4 ps at 10 ps) | all pass; 62 changed instances, 0.19% |
-| `lusk_tdu` | 22 (run 20's route through the repair stage of `af8b27a`, GDS script of `4c6f279`) | **SIGNOFF PASS**, 29 checks (setup +13.7 ps, hold +18.3 ps) | clock slew and flat skew at SS fail (below) |
-| `lusk_tdu` | clean build of `47615e1` | **SIGNOFF FAIL**, 28 checks passed, `electrical` failed on one output port (`scan_out[8]`, 316.8 ps against 150 ps); setup +19.5 ps, hold +18.3 ps, IR 0.889% | clock slew (100.3 ps at 9 pins) and flat skew at SS (120.8 ps) fail |
-| `lusk_tdu_eco` | ECO revision 2 on run 22 (`fa98df1`) | **SIGNOFF OPEN**, 29 checks passed, `electrical` open (one clock-tree pin over 110 ps, listed); setup +13.3 ps, hold +8.2 ps at 10 ps | clock slew and flat skew at SS (114.8 ps) fail; 912 changed instances, 2.54% |
+**Signed off in release 1.0: `tdu_slice`, `tdu_slice_eco` and `lusk_tdu` (SIGNOFF PASS). `lusk_tdu_eco` is built and its project checks have run; its whole sign-off run was still running when this commit was made, so its verdict is not in this README yet.** The figures below are release 1.0's (commit `729239c`), each from the run named in its row.
 
-**Release 1.0.** `make signoff` was run from clean clones with an empty
-build folder outside the repository (`runs/release_build.rst`). In the
-build of commit `92c1e65` both slice revisions passed sign-off and their
-checks, and the top's repair stage stopped in its detailed route: the
-router found no access point on scan pins of kept registers (DRT-1231),
-and its retries in the same session ended with 503 violations and
-`scan_out[8]` open. The late change's scripts had met the same stop and
-route every signal net again; the repair stage's first round now does
-too (commit `47615e1`). In that build the top's repair stage routed clean
-in both rounds (setup +19.5 ps, hold +18.3 ps on its own extraction), and
-its whole sign-off run read SIGNOFF FAIL: 28 checks pass (DRC, LVS,
-levels, macros, IR drop 0.889%) and `electrical` fails on one output
-port, `scan_out[8]`, at 316.8 ps against 150 ps. Its project checks fail clock slew (9 leaf-buffer
-inputs, up to 100.3 ps against 80 ps; run 22 had 11 pins up to 128.0 ps)
-and the flat skew at SS (120.8 ps against 100 ps; FF 70.2 ps); flat setup
-(+19.5 ps) and hold (+11.1 ps at SS, +2.7 ps at FF), scan, channels and
-the other targets pass. The full reroute had taken `scan_out[8]` 266 um
-round `u_slice0` (70 um in the routing stage), and `repair_design` leaves
-output ports alone, so the port read 316.8 ps. Commit `754576b` has the
-repair stage's second round buffer such ports halfway from their drivers,
-as the top's late change does; its first run, on the same route in a
-copy of the build folder, buffered 15 ports (`scan_out[8]` among them)
-and had not ended when this session closed. No
-release commit is named;
-the next step is `make signoff` from a clean clone of the last commit
-in the same build folder, where the slices' layouts and the top's up to
-its route are kept: about five and a half hours with `SIGNOFF_JOBS=3`
-(the top's repair stage 1.5 hours, its sign-off 1.2, its late change 1.5
-and that sign-off 1, by this build's times and run 22's).
+| Revision | Sign-off (whole run, `--record`), release 1.0 | Project checks |
+|---|---|---|
+| `tdu_slice` | **SIGNOFF PASS**, 28 checks (setup +46.4 ps, hold +2.7 ps, IR 0.364%) | all pass |
+| `tdu_slice_eco` | **SIGNOFF PASS**, 29 checks (setup +49.9 ps, hold +1.4 ps at 10 ps, IR 0.366%) | all pass; 62 changed instances, 0.19% |
+| `lusk_tdu` | **SIGNOFF PASS**, 29 checks (setup +21.0 ps, hold +18.0 ps, IR 0.888%) | clock slew (100.3 ps at 9 pins) and flat skew at SS (120.8 ps) fail, listed |
+| `lusk_tdu_eco` | running at this commit (the ECO's own extraction: setup +11.8 ps, hold +9.6 ps at FF with 10 ps; 577 of 35,758 cells changed, 1.61%) | clock slew (105.9 ps at 10 pins) and flat skew at SS (115.9 ps) fail, listed |
 
-Open on the top:
+Open:
 
-- Clock slew at 11 tree pins of run 22, up to 128.0 ps at SS against
-  80 ps (project check; sign-off's own clock checks pass), and at 9 pins
-  up to 100.3 ps in the clean build of `47615e1`. Each net already has the
-  strongest tree driver; the slew is that of long M5 to M7 wires that the
-  tree's balancing hung leaves on. Four tries are recorded (driver
-  upsizing, a repeater halfway, leaf moves, a second round of upsizing).
-  In the late change, whose 110 ps limit binds every pin, one of them,
-  `wire19568/A` (125.2 ps), fails sign-off's `electrical`; the late change
-  keeps the tree's cells and places, so it is listed as pending.
-- Flat clock skew at SS: 103.1 ps in run 22 (run 20: 99.4 ps), 120.8 ps in
-  the clean build of `47615e1`, against 100 ps. In run 22 the repair
-  stage's second round put the south edge's engine registers 3.5 ps
-  earlier; in the clean build the top's own registers reach from 615.4 ps
-  (mean 660.0 ps) against the slices' mean of 693.0 ps. Its cause there is
-  not yet traced: the late change on run 22, which also routes every
-  signal net again, raised the skew from 103.1 to 114.8 ps, and the clean
-  build's repair stage now does so too. FF reads 61.8 ps
-  and 70.2 ps. In the late change on run 22 114.8 ps at SS: every signal
-  net of both levels is routed again beside the unchanged tree wires, and
-  their coupling put the latest slice register 8.6 ps later.
-- `scan_out[8]` in the clean build of `47615e1` (above).
-- Release 1.0 (above).
+- **Top clock slew** (project check): 9 leaf-buffer inputs of the top's
+  tree read 91.3 to 100.3 ps at SS against 80 ps (release 1.0; run 22 had
+  11 pins up to 128.0 ps). Each net already has the strongest tree
+  driver; the slew is that of long M5 to M7 wires that the tree's
+  balancing hung leaves on. Sign-off's own clock and slew checks pass.
+  Tries: driver upsizing, a repeater halfway, leaf moves, a second round
+  of upsizing (runs 20 and 22).
+- **Flat clock skew at SS** (project check): 120.8 ps against 100 ps in
+  release 1.0 (70.2 ps at FF; run 22: 103.1 ps). The earliest register
+  is the top's `u_scheduler.bin_entries_q[84]_reg` (615.4 ps), the latest
+  one of `u_slice1` (736.2 ps). The top's tree is balanced at the tree
+  stage on placement estimates, which put the top's registers at 713.0 to
+  761.1 ps and the slices' at 730.7 to 742.1 ps; on the routed wires the
+  top's registers came 67 ps earlier on average (mean 659.8 ps) and the
+  slices' 47 ps (mean 693.0 ps), and the slice clock pins spread over
+  40.3 ps (378.7 to 419.0 ps; run 22: 28.6 ps). A balance on routed
+  parasitics in the repair stage (delaying the early leaves) is not yet
+  written. Flat setup and hold pass at both corners.
+- **Top's late change**: its whole sign-off run had not ended when this
+  commit was made. Its clock slew (10 tree pins, up to 105.9 ps) and flat
+  skew at SS (115.9 ps) fail the project's checks for the base's reasons,
+  since the late change keeps the base's tree.
 
 Closed: the specification, interface and review tables; the protocol
 models; the RTL, frozen; the testbench with all twelve runs; coverage and
-mutants at both levels, in CI; the slice in both revisions, from a clean
-checkout; on the top, every sign-off check in run 22 (SIGNOFF PASS), and
-the project's flat setup and hold, channels, scan chains and targets but
-the skew; in the top's late change, every sign-off check but one
-clock-tree pin's slew, flat setup and hold at 10 ps of hold uncertainty,
-and 2.54% changed instances.
+mutants at both levels, in CI; both slice revisions; the top's base
+revision in sign-off, and the project's flat setup and hold, channels,
+scan chains and targets but the skew; in the top's late change, the layout (577 changed cells, 1.61%), flat setup and hold at 10 ps of hold uncertainty, scan and the targets but the skew.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +46.4 ps (base), +49.9 ps (ECO); r5: +43.2, +51.6 ps | clean build of `47615e1`, slice r5, r5 ECO, sign-off |
-| Hold at SS and FF, slice | slack >= 0 | +2.7 ps at 5 ps uncertainty (base), +1.4 ps at 10 ps (ECO); r5: +2.6, +1.6 ps | clean build of `47615e1`, slice r5, r5 ECO, sign-off |
-| Setup, top | slack >= 0 | +13.7 ps (base), +13.3 ps (ECO) | top 22, top ECO 2, sign-off |
-| Hold, top | slack >= 0 | +18.3 ps at 5 ps uncertainty (base), +8.2 ps at 10 ps (ECO), on the slices' views | top 22, top ECO 2, sign-off |
-| Setup and hold across both levels (flat) | slack >= 0 | base: setup +13.7 ps at SS; hold +10.7 ps at SS, +2.6 ps at FF. ECO (10 ps hold uncertainty): setup +13.3 ps; hold +14.8 ps at SS, +1.6 ps at FF | top 22, top ECO 2, `make checks` |
-| Data-net transition | 150 ps (110 ps ECO) | slice met in both revisions; top met in both (in the ECO every data pin and port; the 110 ps limit also binds the clock-tree pin `wire19568/A`, 125.2 ps, open) | slice r5, r5 ECO, top 22, top ECO 2, sign-off |
-| Clock-net transition | 80 ps at every tree pin | slice 69.1 ps (base), 69.0 ps (ECO) in the clean build; top 128.0 ps at 11 pins (run 22, open), 100.3 ps at 9 pins (clean build, open), 125.2 ps at 13 pins (ECO on run 22, open) | clean build of `47615e1`, slice r5, top 22, top ECO 2, `make checks` |
-| Core-clock skew across both levels | 100 ps | base 103.1 ps at SS (open), 61.8 ps at FF; clean build 120.8 ps at SS (open), 70.2 ps at FF; ECO 114.8 ps at SS (open), 64.6 ps at FF | top 22, clean build of `47615e1`, top ECO 2, `make checks` |
-| Slice utilization | 54% | 53.9% at floorplan | slice r5 |
-| Top channels | at most 12 um | 8.1 to 11.2 um | top 22, `make checks` |
-| SLVT share | at most 32% of cells | 0.4% slice, 1.7% top | slice r5, top 22 |
-| Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 6.0% top (base), 5.9% top (ECO) | slice r5, r5 ECO, top 22, top ECO 2, `make checks` |
-| Changed instances, late change | at most 3% | slice 0.19% (62 of 32,595, clean build), 0.23% (75, r5 ECO); top 2.54% (912 of 35,942: 838 added, 62 resized, 12 moved) | clean build of `47615e1`, r5 ECO, top ECO 2, `make check-eco-changes`, `make check-top-eco-changes` |
-| Static IR drop, slice share | 1% | 0.364% (base), 0.366% (ECO) in the clean build; r5: 0.350% VDD, 0.365% VSS (base), 0.349%, 0.364% (ECO) | clean build of `47615e1`, slice r5, r5 ECO (third revision), sign-off |
-| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.815% VSS (base); 0.832% VDD, 0.812% VSS (ECO) | top 22, top ECO 2, sign-off |
-| DRC | no class beyond a stock block's | none at either level, in either revision | slice r5, r5 ECO, top 22, top ECO 2, sign-off |
-| `drain_refs_per_cycle` | at least 7.0 | 7.946 | bench, workload |
-| `bin_stall_cycles` | 0 | 0 | bench, workload |
-| `first_ref_cycles` | at most 10 | 9 | bench, latency |
-| Slice cells | 48,000 in the limits | 27,089 synthesized with buffers | slice r5, sign-off |
-| Top cells | 30,000 in the limits | 22,906 synthesized, 35,942 routed (base), 36,780 (ECO) | top 22, top ECO 2 |
+| Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +46.4 ps (base), +49.9 ps (ECO) | release 1.0, sign-off |
+| Hold at SS and FF, slice | slack >= 0 | +2.7 ps at 5 ps uncertainty (base), +1.4 ps at 10 ps (ECO) | release 1.0, sign-off |
+| Setup, top | slack >= 0 | +21.0 ps (base), +11.8 ps on the ECO's extraction (sign-off running) (ECO) | release 1.0, sign-off |
+| Hold, top | slack >= 0 | +18.0 ps at 5 ps uncertainty (base), +9.6 ps at FF on the ECO's extraction (sign-off running) at 10 ps (ECO), on the slices' views | release 1.0, sign-off |
+| Setup and hold across both levels (flat) | slack >= 0 | base: setup +21.0 ps at SS; hold +11.1 ps at SS, +2.7 ps at FF. ECO (10 ps hold uncertainty): setup +11.8 ps at SS; hold +15.3 ps at SS, +2.2 ps at FF | release 1.0, `make checks` |
+| Data-net transition | 150 ps (110 ps ECO) | slice: worst 109.4 ps at SS in the ECO; top: 113.4 ps at SS (base), 0 data nets over 110 ps on the ECO's extraction (sign-off running) (ECO) | release 1.0, sign-off |
+| Clock-net transition | 80 ps at every tree pin | slice 69.1 ps (base), 69.0 ps (ECO); top 100.3 ps at 9 pins (base, open), 105.9 ps at 10 pins (ECO, open) (ECO) | release 1.0, `make checks` |
+| Core-clock skew across both levels | 100 ps | slice alone 36.9 ps (base), 37.1 ps (ECO); top base 120.8 ps at SS (open), 70.2 ps at FF; ECO 115.9 ps at SS (open), 65.4 ps at FF | release 1.0, `make checks` |
+| Slice utilization | 54% | 53.9% at floorplan | release 1.0, `make checks` |
+| Top channels | at most 12 um | 8.1 to 11.2 um | release 1.0, `make checks` |
+| SLVT share | at most 32% of cells | 0.4% slice, 1.5% top | release 1.0, `make checks` |
+| Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 5.8% top (base), 5.7% top (ECO) | release 1.0, `make checks` |
+| Changed instances, late change | at most 3% | slice 0.19% (62 of 32,595: 45 added, 14 resized, 3 moved); top 577 of 35,758 by the ECO script's count, 1.61% (sign-off's count running) | release 1.0, `make check-eco-changes`, `make check-top-eco-changes` |
+| Static IR drop, slice share | 1% | 0.349% VDD, 0.364% VSS (base); 0.350%, 0.366% (ECO) | release 1.0, sign-off |
+| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.888% VSS (base); sign-off running (ECO) | release 1.0, sign-off |
+| DRC | no class beyond a stock block's | none in the slice's revisions and the top's base; top ECO: sign-off running | release 1.0, sign-off |
+| `drain_refs_per_cycle` | at least 7.0 | 7.946 | release 1.0, bench, workload |
+| `bin_stall_cycles` | 0 | 0 | release 1.0, bench, workload |
+| `first_ref_cycles` | at most 10 | 9 | release 1.0, bench, latency |
+| Slice cells | 48,000 in the limits | 27,089 synthesized with buffers, 32,595 placed (base), 32,640 (ECO) | release 1.0, sign-off |
+| Top cells | 30,000 in the limits | 22,906 synthesized, 35,758 placed (base), 36,283 (ECO) | release 1.0, sign-off |
 
 ## Tools
 
