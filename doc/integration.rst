@@ -57,34 +57,32 @@ slice have the same abstract; the top's late change stops if they differ.
 2.2 Sign-off status
 -------------------
 
-Table 2 gives the latest sign-off run of each revision.
+Table 2 gives the sign-off run of each revision in release 1.0, the
+build of commit ``729239c`` by ``make signoff`` from a clean clone.
 
 .. table:: Table 2. Sign-off by revision
 
    =================  ========  ==============================================
    Revision           Run       Verdict
    =================  ========  ==============================================
-   ``tdu_slice``      r5        SIGNOFF PASS, 28 checks passed, setup +43.2 ps
-                                and hold +2.6 ps at the worst corner
-   ``tdu_slice_eco``  r5 ECO,   SIGNOFF PASS, 29 checks passed, setup +51.6 ps
-                      third     and hold +1.6 ps at the worst corner
-   ``lusk_tdu``       22        SIGNOFF PASS, 29 checks passed, setup
-                                +13.7 ps and hold +18.3 ps; the project's
-                                clock slew (128.0 ps) and flat skew at SS
-                                (103.1 ps) checks fail
-   ``lusk_tdu_eco``   ECO 2     SIGNOFF OPEN, 29 checks passed, setup
-                      on 22     +13.3 ps and hold +8.2 ps; ``electrical``
-                                open on one clock-tree pin (125.2 ps against
-                                110 ps, listed); the project's clock slew and
-                                flat skew at SS (114.8 ps) checks fail
+   ``tdu_slice``      1.0       SIGNOFF PASS, 28 checks passed, setup +46.4 ps
+                                and hold +2.7 ps at the worst corner
+   ``tdu_slice_eco``  1.0       SIGNOFF PASS, 29 checks passed, setup +49.9 ps
+                                and hold +1.4 ps at the worst corner
+   ``lusk_tdu``       1.0       SIGNOFF PASS, 29 checks passed, setup
+                                +21.0 ps and hold +18.0 ps; the project's
+                                clock slew (100.3 ps) and flat skew at SS
+                                (120.8 ps) checks fail
+   ``lusk_tdu_eco``   1.0       SIGNOFF PASS, 30 checks passed, setup
+                                +11.8 ps and hold +9.6 ps at 10 ps of hold
+                                uncertainty; the project's clock slew
+                                (105.9 ps) and flat skew at SS (115.9 ps)
+                                checks fail
    =================  ========  ==============================================
 
-The late change of the slice, on run r5, routed every signal net but the
-clock's again and read SIGNOFF PASS in a whole run with ``--record``; its
-third revision, whose wires stay inside the base abstract's boxes, is the
-one in Table 2 (its figures equal the second's). The
-late change of the top starts from run 22, the base top of this table;
-its second revision is the one in the table (``runs/top_eco_r22.rst``).
+Both late changes route every signal net but the clock's again and start
+from the base layouts of the same build (``runs/release_build.rst``,
+section 6).
 
 2.3 Changed instances and hold buffers
 --------------------------------------
@@ -101,17 +99,16 @@ level's cell area, from the project's checks. Table 3 gives the slice.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``tdu_slice``      none (base)                  4.4%                    r5
-   ``tdu_slice_eco``  75 (59 added, 13 resized,    4.4%                    r5 ECO, third
-                      3 moved), 0.23% of 32,595
+   ``tdu_slice``      none (base)                  4.4%                    1.0
+   ``tdu_slice_eco``  62 (45 added, 14 resized,    4.4%                    1.0
+                      3 moved), 0.19% of 32,595
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
 
-The slice's late change counts 75 changed instances in sign-off's frozen
-figures (its ECO run of run r5, 0.23% of run r5's 32,595), 14 of them hold
-buffers, and sign-off counted 21,023 nets rerouted (third revision), since
-the change routes every signal net but the clock's again. The hold-buffer shares are the
-project's targets check on each layout.
+The slice's late change counts 62 changed instances in sign-off's frozen
+figures (0.19% of the base's 32,595), 10 of them hold buffers; the
+change routes every signal net but the clock's again (30,694 nets). The
+hold-buffer shares are the project's targets check on each layout.
 
 Table 4 gives the top.
 
@@ -121,10 +118,10 @@ Table 4 gives the top.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``lusk_tdu``       none (base)                  6.0%                    22
-   ``lusk_tdu_eco``   912 (838 added, 62           5.9%                    ECO 2 on 22
-                      resized, 12 moved), 2.54%
-                      of 35,942
+   ``lusk_tdu``       none (base)                  5.8%                    1.0
+   ``lusk_tdu_eco``   594 (525 added, 52           5.7%                    1.0
+                      resized, 17 moved), 1.66%
+                      of 35,758
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
 
@@ -156,8 +153,9 @@ there. It drives the top's own flip-flops and the eight slice clock pins. The
 insertion delay is given in the Liberty view of each revision, and the chip
 tree must be balanced to the view of the revision that it takes. The core
 clock's skew inside the block is limited to 100 ps across both levels, and
-run 22 reads 103.1 ps at SS (over the limit, open) and 61.8 ps at FF on
-flat timing. Flat setup and hold are met at both corners (hold +2.6 ps at
+release 1.0 reads 120.8 ps at SS (over the limit, open; 115.9 ps in the
+late change) and 70.2 ps at FF on flat timing. Flat setup and hold are
+met at both corners (hold +2.7 ps at
 FF); the slice's view gives a clock-to-output about 16 ps longer than flat
 timing at FF, since it keeps only the latest arrival, and the top's repair
 allows for that. A chip that times the block by its own view sees the
@@ -329,11 +327,11 @@ shares and the drops that sign-off measured.
    ===============  ==========================  ============================  ============================
    Level            Share                       Base                          Late change
    ===============  ==========================  ============================  ============================
-   ``tdu_slice``    1% (6.3 mV), from its M6    0.350% VDD, 0.365% VSS        0.349% VDD, 0.364% VSS
-                    pins                        (run r5)                      (run r5 ECO)
-   ``lusk_tdu``     2% (12.6 mV), from the      0.832% VDD (5.24 mV at        not yet run
-                    bumps to slice pins and     ``u_slice0``), 0.815% VSS
-                    top cells                   (run 22)
+   ``tdu_slice``    1% (6.3 mV), from its M6    0.349% VDD, 0.364% VSS        0.350% VDD, 0.366% VSS
+                    pins                        (release 1.0)                 (release 1.0)
+   ``lusk_tdu``     2% (12.6 mV), from the      0.832% VDD (5.24 mV at        0.832% VDD, 0.879% VSS
+                    bumps to slice pins and     ``u_slice0``), 0.888% VSS     (release 1.0)
+                    top cells                   (release 1.0)
    ===============  ==========================  ============================  ============================
 
 8. Scan

@@ -310,7 +310,7 @@ on 4).
 =======================================
 
 ``make signoff SIGNOFF_JOBS=3`` in the same build folder, from a clean
-clone of ``729239c``, started at 07:15; the top late change's whole sign-off run, its last step, was running when this record was written (section 6.5). The slice's layout
+clone of ``729239c``, started at 07:15 and ended at 11:09 (3 h 54 min). The slice's layout
 and the top's through its repair stage (section 5) were kept, their
 inputs' content unchanged; both late changes, every sign-off run, every
 check and the hand-off folders ran in this build.
@@ -429,7 +429,49 @@ pass.
 6.5 Top, late change, sign-off
 ------------------------------
 
-The whole sign-off run of the top's late change started at about 10:05
-and was running when this record was written; its verdict, the
-changed-instance count from its frozen figures and the build's summary
-are not yet recorded here.
+Whole sign-off run (``signoff run signoff/lusk_tdu_eco.toml --record``)::
+
+   PASS  frozen       6 of 6 items passed, 105 s
+   PASS  electrical   13 of 13 items passed, 127 s
+   PASS  ir           2 of 2 items passed, 874 s
+   PASS  mutants      2 of 2 items passed, 2899 s
+   PASS  drc          3 of 3 items passed, 3655 s
+   SIGNOFF PASS lusk_tdu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +11.8 ps at SS (``core_rst_n_reg`` to ``u_scheduler.req_q[1]_reg``),
+hold +9.6 ps at FF with 10 ps of hold uncertainty, worst slew 107.8 ps at
+SS (``u_xbar.in_pointer[150]_reg/D``; the clock-tree pin
+``clkbuf_leaf_496_clk_regs/A`` reads 102.0 ps at TT and 100.8 ps at FF)
+against 110 ps, static IR drop 0.832% VDD and 0.879% VSS, 4,881.4 um2 of
+cells, wire 525,150 um, 283.1 mW, frozen ports, pins, outline, clock tree
+and logic unchanged, no DRC marker beyond the stock classes. Changed
+instances from sign-off's frozen figures::
+
+   PASS eco_changes/changed: 594 of 35758 instances (1.66%, at most 3%): 525 added, 52 resized, 17 moved
+
+6.6 Summary
+-----------
+
+``make signoff``'s own summary::
+
+   PASS  tdu_slice/layout, signoff, checks, handoff
+   PASS  tdu_slice_eco/layout, signoff, checks, check-eco-changes, handoff
+   PASS  lusk_tdu/layout, signoff, handoff
+   OPEN  lusk_tdu/check-clock-slew, check-flat-timing, check-targets
+   PASS  lusk_tdu_eco/layout, signoff, check-eco-changes, handoff
+   OPEN  lusk_tdu_eco/check-clock-slew, check-flat-timing, check-targets
+   signoff: not signed off, 6 open items, each listed in signoff/pending
+
+(one line a step in the log, gathered here by revision). All four
+whole sign-off runs read SIGNOFF PASS; the six open items are the
+project's clock-slew, flat-skew and targets checks of the two top
+revisions, each listed in ``signoff/pending`` with its figure and cause.
+Sign-off's mutant draws passed at both levels and named their survivors
+(slice 4 of 30 and 3 of 20, top 2 of 30 and 5 of 20); the bench has no
+test for them yet. ``runs/signoff.csv`` holds the four revisions' rows of
+this build.
+
+The pictures of this build, each by ``flow/layout_image.py`` on the
+finished database's boxes: ``lusk_tdu_release.png`` (base top),
+``lusk_tdu_eco_release.png`` (the top's late change, ``eco_final.boxes``)
+and ``tdu_slice_release.png`` (base slice).

@@ -314,10 +314,10 @@ column.
      - 4,814.1
      - `release_build.rst`
    * - lusk_tdu (ECO revision)
-     - GDS, release 1.0, ECO script 577 changed (1.61%); whole sign-off running at this commit
-     - +11.8 (ECO extraction)
+     - GDS, release 1.0, whole sign-off PASS, 1.66% changed
+     - +11.8
      - 0
-     - +9.6 (ECO extraction, 10 ps uncertainty)
+     - +9.6 (10 ps uncertainty)
      - 0
      - 0
      - 4,881.4

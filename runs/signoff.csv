@@ -18,19 +18,19 @@ lusk_tdu,wire_length_um,524798
 lusk_tdu_eco,bench_bin_stall_cycles,0
 lusk_tdu_eco,bench_drain_refs_per_cycle,7.946
 lusk_tdu_eco,bench_first_ref_cycles,9
-lusk_tdu_eco,cell_area_um2,4923.16
+lusk_tdu_eco,cell_area_um2,4881.41
 lusk_tdu_eco,core_area_um2,207510
 lusk_tdu_eco,die_area_um2,208167
 lusk_tdu_eco,excepted_endpoints,562
 lusk_tdu_eco,exceptions,16
-lusk_tdu_eco,hold_slack_ns,0.008193
+lusk_tdu_eco,hold_slack_ns,0.009649
 lusk_tdu_eco,max_delays_ns,1.111
 lusk_tdu_eco,period_ns,1.111
-lusk_tdu_eco,power_mw,283.37
-lusk_tdu_eco,setup_slack_ns,0.013314
+lusk_tdu_eco,power_mw,283.12
+lusk_tdu_eco,setup_slack_ns,0.011795
 lusk_tdu_eco,synth_cells,22906
 lusk_tdu_eco,timed_endpoints,19976
-lusk_tdu_eco,wire_length_um,552388
+lusk_tdu_eco,wire_length_um,525153
 tdu_slice,bench_bin_stall_cycles,0
 tdu_slice,bench_drain_refs_per_cycle,7.946
 tdu_slice,bench_first_ref_cycles,9

@@ -26,14 +26,14 @@ repair stage, were kept because the content of their inputs was
 unchanged, and both late changes, every sign-off run and every check ran
 in this build. The RTL is frozen at commit `30929fe`.
 
-**Signed off in release 1.0: `tdu_slice`, `tdu_slice_eco` and `lusk_tdu` (SIGNOFF PASS). `lusk_tdu_eco` is built and its project checks have run; its whole sign-off run was still running when this commit was made, so its verdict is not in this README yet.** The figures below are release 1.0's (commit `729239c`), each from the run named in its row.
+**Signed off in release 1.0: all four revisions, `tdu_slice`, `tdu_slice_eco`, `lusk_tdu` and `lusk_tdu_eco`, each SIGNOFF PASS in its whole run.** `make signoff` ended "not signed off, 6 open items, each listed in signoff/pending": the project's own clock-slew, flat-skew and targets checks of the two top revisions (below). The figures below are release 1.0's (commit `729239c`).
 
 | Revision | Sign-off (whole run, `--record`), release 1.0 | Project checks |
 |---|---|---|
 | `tdu_slice` | **SIGNOFF PASS**, 28 checks (setup +46.4 ps, hold +2.7 ps, IR 0.364%) | all pass |
 | `tdu_slice_eco` | **SIGNOFF PASS**, 29 checks (setup +49.9 ps, hold +1.4 ps at 10 ps, IR 0.366%) | all pass; 62 changed instances, 0.19% |
 | `lusk_tdu` | **SIGNOFF PASS**, 29 checks (setup +21.0 ps, hold +18.0 ps, IR 0.888%) | clock slew (100.3 ps at 9 pins) and flat skew at SS (120.8 ps) fail, listed |
-| `lusk_tdu_eco` | running at this commit (the ECO's own extraction: setup +11.8 ps, hold +9.6 ps at FF with 10 ps; 577 of 35,758 cells changed, 1.61%) | clock slew (105.9 ps at 10 pins) and flat skew at SS (115.9 ps) fail, listed |
+| `lusk_tdu_eco` | **SIGNOFF PASS**, 30 checks (setup +11.8 ps, hold +9.6 ps at 10 ps, IR 0.879%) | clock slew (105.9 ps at 10 pins) and flat skew at SS (115.9 ps) fail, listed; 594 changed instances, 1.66% |
 
 Open:
 
@@ -55,35 +55,42 @@ Open:
   40.3 ps (378.7 to 419.0 ps; run 22: 28.6 ps). A balance on routed
   parasitics in the repair stage (delaying the early leaves) is not yet
   written. Flat setup and hold pass at both corners.
-- **Top's late change**: its whole sign-off run had not ended when this
-  commit was made. Its clock slew (10 tree pins, up to 105.9 ps) and flat
-  skew at SS (115.9 ps) fail the project's checks for the base's reasons,
-  since the late change keeps the base's tree.
+- The top's late change keeps the base's tree, so both items above stay
+  open in it: clock slew at 10 pins up to 105.9 ps (under the late
+  change's 110 ps, which sign-off's `electrical` checks at every pin) and
+  flat skew at SS of 115.9 ps (65.4 ps at FF).
+- **Mutant survivors**: sign-off's mutant draws pass their thresholds but
+  leave survivors that the bench does not catch: 4 of 30 drawn over all
+  logic and 3 of 20 in control logic at the slice (in `tdu_bin_writer`,
+  `tdu_tile_reader`, `tdu_free_list`, `tdu_slice`), 2 of 30 and 5 of 20
+  at the top (in `tdu_tile_reader`, `tdu_bin_writer`, `tdu_free_list`),
+  named in each sign-off log's `mutants` notes. Better tests for them are
+  not yet written.
 
 Closed: the specification, interface and review tables; the protocol
 models; the RTL, frozen; the testbench with all twelve runs; coverage and
 mutants at both levels, in CI; both slice revisions; the top's base
 revision in sign-off, and the project's flat setup and hold, channels,
-scan chains and targets but the skew; in the top's late change, the layout (577 changed cells, 1.61%), flat setup and hold at 10 ps of hold uncertainty, scan and the targets but the skew.
+scan chains and targets but the skew; the top's late change in sign-off (594 changed instances, 1.66%), with flat setup and hold at 10 ps of hold uncertainty, scan and the targets but the skew; the hand-off folders of all four revisions.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +46.4 ps (base), +49.9 ps (ECO) | release 1.0, sign-off |
 | Hold at SS and FF, slice | slack >= 0 | +2.7 ps at 5 ps uncertainty (base), +1.4 ps at 10 ps (ECO) | release 1.0, sign-off |
-| Setup, top | slack >= 0 | +21.0 ps (base), +11.8 ps on the ECO's extraction (sign-off running) (ECO) | release 1.0, sign-off |
-| Hold, top | slack >= 0 | +18.0 ps at 5 ps uncertainty (base), +9.6 ps at FF on the ECO's extraction (sign-off running) at 10 ps (ECO), on the slices' views | release 1.0, sign-off |
+| Setup, top | slack >= 0 | +21.0 ps (base), +11.8 ps (ECO) | release 1.0, sign-off |
+| Hold, top | slack >= 0 | +18.0 ps at 5 ps uncertainty (base), +9.6 ps at 10 ps (ECO), on the slices' views | release 1.0, sign-off |
 | Setup and hold across both levels (flat) | slack >= 0 | base: setup +21.0 ps at SS; hold +11.1 ps at SS, +2.7 ps at FF. ECO (10 ps hold uncertainty): setup +11.8 ps at SS; hold +15.3 ps at SS, +2.2 ps at FF | release 1.0, `make checks` |
-| Data-net transition | 150 ps (110 ps ECO) | slice: worst 109.4 ps at SS in the ECO; top: 113.4 ps at SS (base), 0 data nets over 110 ps on the ECO's extraction (sign-off running) (ECO) | release 1.0, sign-off |
+| Data-net transition | 150 ps (110 ps ECO) | slice: worst 109.4 ps at SS in the ECO; top: 113.4 ps at SS (base), 107.8 ps at SS against 110 ps (ECO) | release 1.0, sign-off |
 | Clock-net transition | 80 ps at every tree pin | slice 69.1 ps (base), 69.0 ps (ECO); top 100.3 ps at 9 pins (base, open), 105.9 ps at 10 pins (ECO, open) (ECO) | release 1.0, `make checks` |
-| Core-clock skew across both levels | 100 ps | slice alone 36.9 ps (base), 37.1 ps (ECO); top base 120.8 ps at SS (open), 70.2 ps at FF; ECO 115.9 ps at SS (open), 65.4 ps at FF | release 1.0, `make checks` |
+| Core-clock skew across both levels | 100 ps | slice alone 36.9 ps (base), 37.1 ps (ECO); top base 120.8 ps at SS (open), 70.2 ps at FF; top ECO 115.9 ps at SS (open), 65.4 ps at FF | release 1.0, `make checks` |
 | Slice utilization | 54% | 53.9% at floorplan | release 1.0, `make checks` |
 | Top channels | at most 12 um | 8.1 to 11.2 um | release 1.0, `make checks` |
 | SLVT share | at most 32% of cells | 0.4% slice, 1.5% top | release 1.0, `make checks` |
 | Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 5.8% top (base), 5.7% top (ECO) | release 1.0, `make checks` |
-| Changed instances, late change | at most 3% | slice 0.19% (62 of 32,595: 45 added, 14 resized, 3 moved); top 577 of 35,758 by the ECO script's count, 1.61% (sign-off's count running) | release 1.0, `make check-eco-changes`, `make check-top-eco-changes` |
+| Changed instances, late change | at most 3% | slice 0.19% (62 of 32,595: 45 added, 14 resized, 3 moved); top 1.66% (594 of 35,758: 525 added, 52 resized, 17 moved) | release 1.0, `make check-eco-changes`, `make check-top-eco-changes` |
 | Static IR drop, slice share | 1% | 0.349% VDD, 0.364% VSS (base); 0.350%, 0.366% (ECO) | release 1.0, sign-off |
-| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.888% VSS (base); sign-off running (ECO) | release 1.0, sign-off |
-| DRC | no class beyond a stock block's | none in the slice's revisions and the top's base; top ECO: sign-off running | release 1.0, sign-off |
+| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.888% VSS (base); 0.832% VDD, 0.879% VSS (ECO) | release 1.0, sign-off |
+| DRC | no class beyond a stock block's | none in the slice's revisions and the top's base; none in the top's late change | release 1.0, sign-off |
 | `drain_refs_per_cycle` | at least 7.0 | 7.946 | release 1.0, bench, workload |
 | `bin_stall_cycles` | 0 | 0 | release 1.0, bench, workload |
 | `first_ref_cycles` | at most 10 | 9 | release 1.0, bench, latency |
@@ -102,7 +109,7 @@ Debian package `rumur`.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (15 minutes for a clean clone here on commit 47615e1, beside a top layout run): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, the ECO abstract check on its inputs in tests/cases, and early sign-off of both levels |
+| `make ci` | The test command (16 minutes for a clean clone here on commit 2c82cff, beside a sign-off run): bench, coverage and mutants at both levels, the slice flow to placement with its floorplan check, the ECO abstract check on its inputs in tests/cases, and early sign-off of both levels |
 | `make DESIGN=tdu_slice synth floorplan pdn place cts route finish views` | The slice's stages, each from the previous database (`build/tdu_slice/`) |
 | `make top-synth ... top-route top-eco top-finish` | The same for the top (`build/lusk_tdu/`); `top-eco` repairs clock slew, slew, setup and hold on the routed database |
 | `make slice-eco slice-eco-views` | The late change on a copy of the routed slice (`build/tdu_slice_eco/`), with its views |
@@ -110,7 +117,7 @@ Debian package `rumur`.
 | `make check-eco-changes`, `make check-top-eco-changes` | Changed instances of each ECO revision against 3%, from sign-off's frozen figures |
 | `make model` | Both protocol models (outside CI) |
 | `make checks` | The project's own checks of what sign-off does not judge (`DESIGN=` the level) |
-| `make signoff` | All four layouts (slice, slice ECO, top, top ECO) from a clean checkout, each judged by `signoff run --record`, `make checks` and, for an ECO, its changed-instance count; fails on a miss that `signoff/pending` does not list (keys `REVISION/STEP` for the project's own steps). `SIGNOFF_JOBS=N` runs steps side by side (sign-off runs take turns); about 7.5 hours with 3 from an empty build folder, 11 in sequence; stages whose inputs' content is unchanged are kept |
+| `make signoff` | All four layouts (slice, slice ECO, top, top ECO) from a clean checkout, each judged by `signoff run --record`, `make checks` and, for an ECO, its changed-instance count; fails on a miss that `signoff/pending` does not list (keys `REVISION/STEP` for the project's own steps). `SIGNOFF_JOBS=N` runs steps side by side (sign-off runs take turns); about 7.5 hours with 3 from an empty build folder, 11 in sequence; stages whose inputs' content is unchanged are kept (release 1.0, with the layouts through the top's repair stage kept: 3 h 54 min) |
 | `make views` | The hand-off views of all four revisions (GDS, LEF, Liberty by corner, netlist, SPEF by corner from sign-off, SDC by mode, scan chains) in `build/handoff/REVISION/`; needs each revision's sign-off run |
 | `signoff run signoff/tdu_slice.toml` | Sign-off of the slice, then `signoff/lusk_tdu.toml` for the top |
 
