@@ -81,11 +81,11 @@ scan chains and targets but the skew; the top's late change in sign-off (594 cha
 | Hold, top | slack >= 0 | +18.0 ps at 5 ps uncertainty (base), +9.6 ps at 10 ps (ECO), on the slices' views | release 1.0, sign-off |
 | Setup and hold across both levels (flat) | slack >= 0 | base: setup +21.0 ps at SS; hold +11.1 ps at SS, +2.7 ps at FF. ECO (10 ps hold uncertainty): setup +11.8 ps at SS; hold +15.3 ps at SS, +2.2 ps at FF | release 1.0, `make checks` |
 | Data-net transition | 150 ps (110 ps ECO) | slice: worst 109.4 ps at SS in the ECO; top: 113.4 ps at SS (base), 107.8 ps at SS against 110 ps (ECO) | release 1.0, sign-off |
-| Clock-net transition | 80 ps at every tree pin | slice 69.1 ps (base), 69.0 ps (ECO); top 100.3 ps at 9 pins (base, open), 105.9 ps at 10 pins (ECO, open) (ECO) | release 1.0, `make checks` |
+| Clock-net transition | 80 ps at every tree pin | slice 69.1 ps (base), 69.0 ps (ECO); top 100.3 ps at 9 pins (base, open), 105.9 ps at 10 pins (ECO, open) | release 1.0, `make checks` |
 | Core-clock skew across both levels | 100 ps | slice alone 36.9 ps (base), 37.1 ps (ECO); top base 120.8 ps at SS (open), 70.2 ps at FF; top ECO 115.9 ps at SS (open), 65.4 ps at FF | release 1.0, `make checks` |
 | Slice utilization | 54% | 53.9% at floorplan | release 1.0, `make checks` |
 | Top channels | at most 12 um | 8.1 to 11.2 um | release 1.0, `make checks` |
-| SLVT share | at most 32% of cells | 0.4% slice, 1.5% top | release 1.0, `make checks` |
+| SLVT share | at most 32% of cells | 0.4% slice (both revisions), 1.5% top (base), 1.7% top (ECO) | release 1.0, `make checks` |
 | Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 5.8% top (base), 5.7% top (ECO) | release 1.0, `make checks` |
 | Changed instances, late change | at most 3% | slice 0.19% (62 of 32,595: 45 added, 14 resized, 3 moved); top 1.66% (594 of 35,758: 525 added, 52 resized, 17 moved) | release 1.0, `make check-eco-changes`, `make check-top-eco-changes` |
 | Static IR drop, slice share | 1% | 0.349% VDD, 0.364% VSS (base); 0.350%, 0.366% (ECO) | release 1.0, sign-off |
