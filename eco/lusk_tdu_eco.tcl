@@ -496,6 +496,39 @@ if {$violations == 0} {
     set violations [detailed_route_touched eco_second]
   }
 }
+
+# ----------------------------------------------------------------------
+# Third round: slew that the second round's route left
+# ----------------------------------------------------------------------
+
+# The second round's route can detour a net that it touched: in release
+# 1.1's build (commit 24e32de) net22835, from a BUFx16f to two loads 20 um
+# south, read 176.9 ps at SS after it, against 110 ps, and three other
+# nets 110.1 to 131.6 ps, as net14700 did after the base's repair stage
+# (flow/eco.tcl, third round). Any data net or output port still over the
+# margin's limit on this route's extraction is split once more, and only
+# what that touches is routed again.
+if {$violations == 0} {
+  write_db $out/eco_second.odb
+  exec env EXTRACT_DB=$out/eco_second.odb EXTRACT_SPEF=$out/eco_second.spef \
+    openroad -no_init -exit flow/extract.tcl > $out/logs/eco_second_extract.log 2>@1
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/eco_second.spef
+  }
+  report_late_change eco_second_route
+  set before_third [cell_places]
+  set pins_before_third [cell_nets]
+  unset_case_analysis [get_ports scan_en]
+  split_slow_nets 3
+  read_repair_sdc
+  if {[place_changed $before_third]} {
+    set touched [touched_nets $before_third $pins_before_third]
+    unroute $touched
+    global_route_touched eco_third
+    set violations [detailed_route_touched eco_third]
+  }
+}
 count_changes $before $base_cells
 
 
