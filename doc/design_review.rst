@@ -361,7 +361,10 @@ tools' lines and the figures before and after.
        is early against the registers' mean gets delay cells.
      - Runs 23a (the old tree on global-route parasitics) and 24b (clock
        reports at the tree stage, after routing and in the repair stage;
-       ``make checks``: flat skew 64.9 ps at SS and 47.5 ps at FF).
+       ``make checks``: flat skew 64.9 ps at SS and 47.5 ps at FF);
+       the build of commit ``24e32de`` (run 25 and its repair stage: estimated skew
+       74.2 ps after the balance on extraction; ``make checks``: flat skew
+       59.6 ps at SS and 47.2 ps at FF).
    * - P18
      - Leaves of the top's tree hung on long M5 to M7 wires: the tree's
        balancing had moved late leaf buffers onto tree nets up to 150 um
@@ -376,7 +379,8 @@ tools' lines and the figures before and after.
      - Runs 23i (every tree pin at most 66.6 ps on global-route wires) and
        24b (``make checks``: every tree pin at most 65.5 ps at SS and
        62.6 ps at FF; sign-off's 60 ps at TT missed on four APB register
-       pins, since answered by a 60 um split that no build has run).
+       pins, answered in P21); the build of commit ``24e32de`` (``make checks``:
+       every tree pin at most 57.1 ps at SS and 48.3 ps at FF).
    * - P19
      - The top's late change keeps the base tree's cells and places and
        routes every signal net again, which moved tree-pin slews by up to
@@ -384,5 +388,50 @@ tools' lines and the figures before and after.
        tree had no room for that.
      - The base tree is designed to 65 ps of slew and 85 ps of skew, 15 ps
        inside each limit, and its trunk nets keep twice the usual spacing.
-     - Not yet run: the top's late change on a base with the new tree,
-       with the project's clock-slew and flat-timing checks.
+     - The build of commit ``24e32de`` (``runs/release11_build.rst``):
+       the late change on run 25's base, its tree kept, ``make checks``:
+       every tree pin at most 56.4 ps at SS and 49.9 ps at FF, flat skew
+       60.5 ps at SS and 47.7 ps at FF (base 57.1 ps and 59.6 ps).
+   * - P20
+     - Run 24's extraction lost the wires of 70 tree nets (the trunk, the
+       register root, the south tree): each net carried the name of the
+       cell that drives it, and the parasitics reader took the nets'
+       internal nodes for that cell's pins (1,001 STA-1652 warnings), so
+       the slice clock pins read 207.8 to 260.9 ps, 50 to 100 ps before the
+       global route's figures.
+     - Nets made by the tree scripts are named apart from their cells
+       (``NAME_net``).
+     - Run 24b (its tree nets renamed in the routed database) and the build
+       of commit ``24e32de`` (run 25, extracted with no STA-1652 warning; sign-off
+       reads 0 tree drivers without parasitics).
+   * - P21
+     - Run 24b's sign-off read 63.0 ps at TT at four APB register clock
+       pins against the ``clocks`` check's 60 ps: their leaf net ran
+       100 um from its repeater.
+     - The tree stage splits the tree builder's wires at 60 um
+       (``repair_clock_nets -max_wire_length 60``), as the old tree stage
+       did at 50.
+     - The build of commit ``24e32de``, sign-off (``clocks``: 16 of 16 items).
+   * - P22
+     - Run 24b's repair stage routed one data net round a detour in its
+       second round, and sign-off's ``electrical`` read 210.7 ps against
+       150 ps; the stage had no round after its second route.
+     - A third round splits any data net still over 135 ps after the
+       second route and routes only what it touches.
+     - The build of commit ``24e32de``: the third round found no slow net, and
+       sign-off's ``electrical`` passed 13 of 13 items; no build has yet
+       exercised the third round's split.
+   * - P23
+     - The late change's second round routes the nets it touched again,
+       and that route can detour as the base's did (P22): in the build of
+       commit ``24e32de``, ``net22835`` (a ``BUFx16f`` to loads some 80 um
+       south) read 176.9 ps at SS and three other nets 110.1 to 131.6 ps,
+       against the late change's 110 ps, and sign-off's ``electrical``
+       failed.
+     - A third round in the late change, as in the base's repair stage:
+       on the second route's extraction, every data net and output port
+       still over the margin's limit is split once more, and only what
+       that touches is routed again.
+     - Not yet covered: a trial on the build's late-change database split
+       14 nets and did not finish its route (``runs/release11_build.rst``,
+       section 5); no ``make signoff`` has run the round.

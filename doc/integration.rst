@@ -57,32 +57,36 @@ slice have the same abstract; the top's late change stops if they differ.
 2.2 Sign-off status
 -------------------
 
-Table 2 gives the sign-off run of each revision in release 1.0, the
-build of commit ``729239c`` by ``make signoff`` from a clean clone.
+Table 2 gives the sign-off run of each revision in the build of commit
+``24e32de`` by ``make signoff`` from a clean clone, made for release 1.1.
+Release 1.0 (commit ``729239c``) signed off all four revisions; in this
+build the top's late change failed sign-off, so release 1.0 remains the
+signed-off release.
 
 .. table:: Table 2. Sign-off by revision
 
    =================  ========  ==============================================
    Revision           Run       Verdict
    =================  ========  ==============================================
-   ``tdu_slice``      1.0       SIGNOFF PASS, 28 checks passed, setup +46.4 ps
+   ``tdu_slice``      24e32de   SIGNOFF PASS, 28 checks passed, setup +46.4 ps
                                 and hold +2.7 ps at the worst corner
-   ``tdu_slice_eco``  1.0       SIGNOFF PASS, 29 checks passed, setup +49.9 ps
+   ``tdu_slice_eco``  24e32de   SIGNOFF PASS, 29 checks passed, setup +49.9 ps
                                 and hold +1.4 ps at the worst corner
-   ``lusk_tdu``       1.0       SIGNOFF PASS, 29 checks passed, setup
-                                +21.0 ps and hold +18.0 ps; the project's
-                                clock slew (100.3 ps) and flat skew at SS
-                                (120.8 ps) checks fail
-   ``lusk_tdu_eco``   1.0       SIGNOFF PASS, 30 checks passed, setup
-                                +11.8 ps and hold +9.6 ps at 10 ps of hold
-                                uncertainty; the project's clock slew
-                                (105.9 ps) and flat skew at SS (115.9 ps)
-                                checks fail
+   ``lusk_tdu``       24e32de   SIGNOFF PASS, 29 checks passed, setup
+                                +18.7 ps and hold +18.2 ps; the project's
+                                checks pass (clock slew 57.1 ps, flat skew
+                                59.6 ps at SS)
+   ``lusk_tdu_eco``   24e32de   SIGNOFF FAIL, 29 checks passed,
+                                ``electrical`` failed (four data nets over
+                                110 ps, worst 176.9 ps at SS); setup
+                                +6.4 ps and hold +9.2 ps at 10 ps of hold
+                                uncertainty; the project's checks pass
+                                (clock slew 56.4 ps, flat skew 60.5 ps at
+                                SS). Release 1.0: SIGNOFF PASS
    =================  ========  ==============================================
 
 Both late changes route every signal net but the clock's again and start
-from the base layouts of the same build (``runs/release_build.rst``,
-section 6).
+from the base layouts of the same build (``runs/release11_build.rst``).
 
 2.3 Changed instances and hold buffers
 --------------------------------------
@@ -99,8 +103,8 @@ level's cell area, from the project's checks. Table 3 gives the slice.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``tdu_slice``      none (base)                  4.4%                    1.0
-   ``tdu_slice_eco``  62 (45 added, 14 resized,    4.4%                    1.0
+   ``tdu_slice``      none (base)                  4.4%                    24e32de
+   ``tdu_slice_eco``  62 (45 added, 14 resized,    4.4%                    24e32de
                       3 moved), 0.19% of 32,595
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
@@ -118,10 +122,10 @@ Table 4 gives the top.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``lusk_tdu``       none (base)                  5.8%                    1.0
-   ``lusk_tdu_eco``   594 (525 added, 52           5.7%                    1.0
-                      resized, 17 moved), 1.66%
-                      of 35,758
+   ``lusk_tdu``       none (base)                  3.4%                    24e32de
+   ``lusk_tdu_eco``   679 (626 added, 42           3.4%                    24e32de
+                      resized, 11 moved), 2.03%
+                      of 33,512
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
 
@@ -153,10 +157,10 @@ there. It drives the top's own flip-flops and the eight slice clock pins. The
 insertion delay is given in the Liberty view of each revision, and the chip
 tree must be balanced to the view of the revision that it takes. The core
 clock's skew inside the block is limited to 100 ps across both levels, and
-release 1.0 reads 120.8 ps at SS (over the limit, open; 115.9 ps in the
-late change) and 70.2 ps at FF on flat timing. Flat setup and hold are
-met at both corners (hold +2.7 ps at
-FF); the slice's view gives a clock-to-output about 16 ps longer than flat
+the build of commit ``24e32de`` reads 59.6 ps at SS and 47.2 ps at FF on
+flat timing (60.5 ps and 47.7 ps in the late change; release 1.0 read
+120.8 ps at SS, over the limit). Flat setup and hold are met at both
+corners (hold +2.7 ps at FF); the slice's view gives a clock-to-output about 16 ps longer than flat
 timing at FF, since it keeps only the latest arrival, and the top's repair
 allows for that. A chip that times the block by its own view sees the
 block's ports only.
@@ -328,10 +332,10 @@ shares and the drops that sign-off measured.
    Level            Share                       Base                          Late change
    ===============  ==========================  ============================  ============================
    ``tdu_slice``    1% (6.3 mV), from its M6    0.349% VDD, 0.364% VSS        0.350% VDD, 0.366% VSS
-                    pins                        (release 1.0)                 (release 1.0)
-   ``lusk_tdu``     2% (12.6 mV), from the      0.832% VDD (5.24 mV at        0.832% VDD, 0.879% VSS
-                    bumps to slice pins and     ``u_slice0``), 0.888% VSS     (release 1.0)
-                    top cells                   (release 1.0)
+                    pins                        (build of 24e32de)            (build of 24e32de)
+   ``lusk_tdu``     2% (12.6 mV), from the      0.832% VDD (5.24 mV at        0.832% VDD, 0.864% VSS
+                    bumps to slice pins and     ``u_slice0``), 0.879% VSS     (build of 24e32de)
+                    top cells                   (build of 24e32de)
    ===============  ==========================  ============================  ============================
 
 8. Scan

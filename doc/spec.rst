@@ -734,18 +734,19 @@ the parts.
                                                  60 um above the corner
    South spine and tree   ``BUFx16f`` every      column gap, its foot and the      about 330 clock pins
                           80 um, a tap, sets of  south strip
-                          eight ``BUFx8`` leaves
-                          below ``BUFx12``
-                          branches
+                          eight ``BUFx8``
+                          leaves below
+                          ``BUFx12`` branches
    Remote taps            ``BUFx4``              beside their registers            7 clock pins, on the
                                                  (the slices' reset registers)     nearest trunk net
    =====================  =====================  ================================  =====================
 
-.. figure:: ../runs/lusk_tdu_t25_tree.png
+.. figure:: ../runs/lusk_tdu_r25_tree.png
    :width: 60%
 
-   Figure 1. Core clock tree at the tree stage (trial 25, on run 24's
-   placement): slices grey, trunk red, the tree builder's register tree
+   Figure 1. Core clock tree at the tree stage of run 25 (the committed
+   flow on run 24's placement), the tree of the build of commit
+   ``24e32de``: slices grey, trunk red, the tree builder's register tree
    green, the south spine and tree orange, the balance's delay cells blue.
    Each net is drawn from its driver to its loads.
 
@@ -768,18 +769,18 @@ into them.
 
 .. table:: Table 20. Repeater input slew at SS by spacing (ps)
 
-   ==========  =====  =====  =====  =====  =====  =====  =====
-   Buffer      Layer  40 um  60 um  80 um  100 um 120 um 140 um
-   ==========  =====  =====  =====  =====  =====  =====  =====
-   ``BUFx12``  M4     22.2   32.5   46.7   64.5   84.5   108.8
-   ``BUFx12``  M5     20.8   29.8   42.0   57.4   75.9   95.9
-   ``BUFx12``  M6     19.3   25.8   34.4   44.8   57.0   70.1
-   ``BUFx12``  M7     18.0   24.0   30.9   39.9   50.7   63.2
-   ``BUFx16f`` M4     20.8   32.3   47.2   65.7   86.5   111.6
-   ``BUFx16f`` M5     19.4   29.4   42.5   58.6   77.1   98.5
-   ``BUFx16f`` M6     17.2   24.1   33.0   43.7   55.3   69.5
-   ``BUFx16f`` M7     16.0   22.1   30.0   39.4   50.6   62.8
-   ==========  =====  =====  =====  =====  =====  =====  =====
+   ===========  ======  ======  ======  ======  ======  ======  ======
+   Buffer       Layer   40 um   60 um   80 um   100 um  120 um  140 um
+   ===========  ======  ======  ======  ======  ======  ======  ======
+   ``BUFx12``   M4      22.2    32.5    46.7    64.5    84.5    108.8
+   ``BUFx12``   M5      20.8    29.8    42.0    57.4    75.9    95.9
+   ``BUFx12``   M6      19.3    25.8    34.4    44.8    57.0    70.1
+   ``BUFx12``   M7      18.0    24.0    30.9    39.9    50.7    63.2
+   ``BUFx16f``  M4      20.8    32.3    47.2    65.7    86.5    111.6
+   ``BUFx16f``  M5      19.4    29.4    42.5    58.6    77.1    98.5
+   ``BUFx16f``  M6      17.2    24.1    33.0    43.7    55.3    69.5
+   ``BUFx16f``  M7      16.0    22.1    30.0    39.4    50.6    62.8
+   ===========  ======  ======  ======  ======  ======  ======  ======
 
 The tree builder builds the main register tree and the ``pclk`` tree in one
 call, with its balance of gated branches. The south engine ports' registers
@@ -814,7 +815,10 @@ its hold repair.
 The margin for the late change is 15 ps of slew and 15 ps of skew. The
 late change moved tree-pin slews by up to 15 ps and the skew by 4.9 ps in
 release 1.0 (120.8 to 115.9 ps at SS), and the base tree is designed to
-65 ps of slew on estimates and 85 ps of skew on extracted wires.
+65 ps of slew on estimates and 85 ps of skew on extracted wires. In the
+build of commit ``24e32de`` the late change, on that tree, read every
+tree pin at most 56.4 ps at SS (base 57.1 ps) and flat skew 60.5 ps at SS
+(base 59.6 ps).
 
 Inside a slice the tree builder clocked the gated groups (prefetch queues,
 free-list links, record queues) about 30 ps after the ungated registers. After

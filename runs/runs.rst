@@ -358,3 +358,30 @@ column.
      - 0
      - 4,632.8
      - `top_r24_route.rst`
+   * - lusk_tdu
+     - run 25, the committed flow from the tree stage on run 24's placement, routed (estimated skew 84.1 ps, every tree pin at most 55.1 ps)
+     - +5.5
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 4,534.4
+     - `top_r24_route.rst`
+   * - lusk_tdu
+     - build of commit ``24e32de`` (for release 1.1): run 25's repair stage and GDS; sign-off PASS; ``make checks`` pass (flat skew 59.6 ps SS, 47.2 ps FF; clock pins at most 57.1 ps)
+     - +18.7
+     - 0
+     - +2.7 (flat, FF)
+     - 0
+     - 0
+     - 4,587.6
+     - `release11_build.rst`
+   * - lusk_tdu_eco
+     - build of commit ``24e32de``: the late change on that base, GDS; ``make checks`` pass (flat skew 60.5 ps SS, 47.7 ps FF; clock pins at most 56.4 ps); sign-off FAIL (electrical: four data nets detoured by the second round's route, up to 176.9 ps against 110)
+     - +6.4
+     - 0
+     - +2.2 (flat, FF)
+     - 0
+     - 0
+     - 4,667.7
+     - `release11_build.rst`

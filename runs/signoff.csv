@@ -2,35 +2,35 @@ name,figure,value
 lusk_tdu,bench_bin_stall_cycles,0
 lusk_tdu,bench_drain_refs_per_cycle,7.946
 lusk_tdu,bench_first_ref_cycles,9
-lusk_tdu,cell_area_um2,4814.13
+lusk_tdu,cell_area_um2,4587.6
 lusk_tdu,core_area_um2,207510
 lusk_tdu,die_area_um2,208167
 lusk_tdu,excepted_endpoints,562
 lusk_tdu,exceptions,16
-lusk_tdu,hold_slack_ns,0.01801
+lusk_tdu,hold_slack_ns,0.018233
 lusk_tdu,max_delays_ns,1.111
 lusk_tdu,period_ns,1.111
-lusk_tdu,power_mw,283.077
-lusk_tdu,setup_slack_ns,0.021013
+lusk_tdu,power_mw,281.141
+lusk_tdu,setup_slack_ns,0.018681
 lusk_tdu,synth_cells,22906
 lusk_tdu,timed_endpoints,19976
-lusk_tdu,wire_length_um,524798
+lusk_tdu,wire_length_um,517551
 lusk_tdu_eco,bench_bin_stall_cycles,0
 lusk_tdu_eco,bench_drain_refs_per_cycle,7.946
 lusk_tdu_eco,bench_first_ref_cycles,9
-lusk_tdu_eco,cell_area_um2,4881.41
+lusk_tdu_eco,cell_area_um2,4667.7
 lusk_tdu_eco,core_area_um2,207510
 lusk_tdu_eco,die_area_um2,208167
 lusk_tdu_eco,excepted_endpoints,562
 lusk_tdu_eco,exceptions,16
-lusk_tdu_eco,hold_slack_ns,0.009649
+lusk_tdu_eco,hold_slack_ns,0.009152
 lusk_tdu_eco,max_delays_ns,1.111
 lusk_tdu_eco,period_ns,1.111
-lusk_tdu_eco,power_mw,283.12
-lusk_tdu_eco,setup_slack_ns,0.011795
+lusk_tdu_eco,power_mw,281.189
+lusk_tdu_eco,setup_slack_ns,0.006402
 lusk_tdu_eco,synth_cells,22906
 lusk_tdu_eco,timed_endpoints,19976
-lusk_tdu_eco,wire_length_um,525153
+lusk_tdu_eco,wire_length_um,518011
 tdu_slice,bench_bin_stall_cycles,0
 tdu_slice,bench_drain_refs_per_cycle,7.946
 tdu_slice,bench_first_ref_cycles,9

@@ -298,6 +298,9 @@ back with no STA-1652 warning (the tree nets' own names)::
      slice clock pins 169.7 to 183.1 ps; estimated skew across both levels 51.4 ps (330.3 to 381.7 ps)
 
 These match run 24b's routed figures (83.1 ps and 58.5 ps at SS). Its
-repair stage, which balances on these wires, had started when the
-working session closed, and does not finish within it.
+repair stage, which balances on these wires, was stopped unfinished
+with the working session; the build of commit ``24e32de`` for release
+1.1 kept run 25's stages through the detailed route and ran the repair
+stage on them
+(``runs/release11_build.rst``, section 3).
 
