@@ -501,8 +501,8 @@ if {$violations == 0} {
 # Third round: slew that the second round's route left
 # ----------------------------------------------------------------------
 
-# The second round's route can detour a net that it touched: in release
-# 1.1's build (commit 24e32de) net22835, from a BUFx16f to two loads 20 um
+# The second round's route can detour a net that it touched: in the build
+# of commit 24e32de net22835, from a BUFx16f to two loads 20 um
 # south, read 176.9 ps at SS after it, against 110 ps, and three other
 # nets 110.1 to 131.6 ps, as net14700 did after the base's repair stage
 # (flow/eco.tcl, third round). Any data net or output port still over the

@@ -27,8 +27,8 @@ targets that release 1.0 missed. The top's late change failed sign-off's
 read up to 176.9 ps at SS against its 110 ps (release 1.0's late change
 passed it). Commit `4bd91c2` gives the late change a third round for
 such nets, as the base's repair stage has; no `make signoff` has run it.
-`signoff/pending` lists the late change's `electrical` item until a build
-passes it.
+`signoff/pending` is empty again for the next build, which runs the third
+round, so that build fails unless the late change passes `electrical`.
 
 Stages kept by content in that build: its build folder, outside the
 repository, was the one in which the slice and run 25 had been built. The
