@@ -498,36 +498,43 @@ if {$violations == 0} {
 }
 
 # ----------------------------------------------------------------------
-# Third round: slew that the second round's route left
+# Later rounds: slew that each route left
 # ----------------------------------------------------------------------
 
 # The second round's route can detour a net that it touched: in the build
-# of commit 24e32de net22835, from a BUFx16f to two loads 20 um
-# south, read 176.9 ps at SS after it, against 110 ps, and three other
-# nets 110.1 to 131.6 ps, as net14700 did after the base's repair stage
-# (flow/eco.tcl, third round). Any data net or output port still over the
-# margin's limit on this route's extraction is split once more, and only
-# what that touches is routed again.
-if {$violations == 0} {
-  write_db $out/eco_second.odb
-  exec env EXTRACT_DB=$out/eco_second.odb EXTRACT_SPEF=$out/eco_second.spef \
-    openroad -no_init -exit flow/extract.tcl > $out/logs/eco_second_extract.log 2>@1
+# of commit 24e32de net22835, from a BUFx16f to two loads 20 um south,
+# read 176.9 ps at SS after it, against 110 ps, and three other nets 110.1
+# to 131.6 ps, as net14700 did after the base's repair stage (flow/eco.tcl,
+# third round). Any data net or output port still over the margin's limit
+# on a route's extraction is split once more, and only what that touches
+# is routed again. One such round is not always the last: in the build of
+# commit a359b79 the third round split 14 nets, and its route took
+# net13906 (a BUFx5 to nine loads 55 um west, beside one of the new
+# buffers) along M2 and M3, where it read 122.6 ps at SS. The rounds
+# therefore go on, each on the extraction of the route before it, until
+# one finds nothing to split, up to the sixth; whatever a last route
+# leaves is judged by sign-off.
+set later_rounds {3 second third 4 third fourth 5 fourth fifth 6 fifth sixth}
+foreach {round input tag} $later_rounds {
+  if {$violations != 0} break
+  write_db $out/eco_$input.odb
+  exec env EXTRACT_DB=$out/eco_$input.odb EXTRACT_SPEF=$out/eco_$input.spef \
+    openroad -no_init -exit flow/extract.tcl > $out/logs/eco_${input}_extract.log 2>@1
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $out/eco_second.spef
+    read_spef -corner $corner $out/eco_$input.spef
   }
-  report_late_change eco_second_route
-  set before_third [cell_places]
-  set pins_before_third [cell_nets]
+  report_late_change eco_${input}_route
+  set before_round [cell_places]
+  set pins_before_round [cell_nets]
   unset_case_analysis [get_ports scan_en]
-  split_slow_nets 3
+  split_slow_nets $round
   read_repair_sdc
-  if {[place_changed $before_third]} {
-    set touched [touched_nets $before_third $pins_before_third]
-    unroute $touched
-    global_route_touched eco_third
-    set violations [detailed_route_touched eco_third]
-  }
+  if {![place_changed $before_round]} break
+  set touched [touched_nets $before_round $pins_before_round]
+  unroute $touched
+  global_route_touched eco_$tag
+  set violations [detailed_route_touched eco_$tag]
 }
 count_changes $before $base_cells
 
