@@ -431,7 +431,11 @@ tools' lines and the figures before and after.
      - A third round in the late change, as in the base's repair stage:
        on the second route's extraction, every data net and output port
        still over the margin's limit is split once more, and only what
-       that touches is routed again.
-     - Not yet covered: a trial on the build's late-change database split
-       14 nets and did not finish its route (``runs/release11_build.rst``,
-       section 5); no ``make signoff`` has run the round.
+       that touches is routed again (commit ``4bd91c2``). Since that
+       round's route detoured another net, the rounds now go on until
+       one finds nothing to split, up to the sixth (commit ``9e2a466``).
+     - Partly covered: the build of commit ``a359b79``
+       (``runs/release12_build.rst``) ran the third round, which took the
+       four nets under 110 ps; its route then took ``net13906`` along M2
+       and M3 to 122.6 ps at SS, and sign-off's ``electrical`` failed on
+       it (9 pins). The rounds after the third have run in no build.

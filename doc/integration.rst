@@ -58,35 +58,37 @@ slice have the same abstract; the top's late change stops if they differ.
 -------------------
 
 Table 2 gives the sign-off run of each revision in the build of commit
-``24e32de`` by ``make signoff`` from a clean clone, made for release 1.1.
+``a359b79`` by ``make signoff`` from a clean clone, made for release 1.1.
 Release 1.0 (commit ``729239c``) signed off all four revisions; in this
-build the top's late change failed sign-off, so release 1.0 remains the
-signed-off release.
+build, as in the build of commit ``24e32de``, the top's late change
+failed sign-off, so release 1.0 remains the signed-off release. The
+slice's revisions and the top's base read the same in both builds.
 
 .. table:: Table 2. Sign-off by revision
 
    =================  ========  ==============================================
    Revision           Run       Verdict
    =================  ========  ==============================================
-   ``tdu_slice``      24e32de   SIGNOFF PASS, 28 checks passed, setup +46.4 ps
+   ``tdu_slice``      a359b79   SIGNOFF PASS, 28 checks passed, setup +46.4 ps
                                 and hold +2.7 ps at the worst corner
-   ``tdu_slice_eco``  24e32de   SIGNOFF PASS, 29 checks passed, setup +49.9 ps
+   ``tdu_slice_eco``  a359b79   SIGNOFF PASS, 29 checks passed, setup +49.9 ps
                                 and hold +1.4 ps at the worst corner
-   ``lusk_tdu``       24e32de   SIGNOFF PASS, 29 checks passed, setup
+   ``lusk_tdu``       a359b79   SIGNOFF PASS, 29 checks passed, setup
                                 +18.7 ps and hold +18.2 ps; the project's
                                 checks pass (clock slew 57.1 ps, flat skew
                                 59.6 ps at SS)
-   ``lusk_tdu_eco``   24e32de   SIGNOFF FAIL, 29 checks passed,
-                                ``electrical`` failed (four data nets over
-                                110 ps, worst 176.9 ps at SS); setup
-                                +6.4 ps and hold +9.2 ps at 10 ps of hold
+   ``lusk_tdu_eco``   a359b79   SIGNOFF FAIL, 29 checks passed,
+                                ``electrical`` failed (one data net over
+                                110 ps, 122.6 ps at SS; the build of
+                                24e32de: four, 176.9 ps); setup
+                                +6.4 ps and hold +9.1 ps at 10 ps of hold
                                 uncertainty; the project's checks pass
                                 (clock slew 56.4 ps, flat skew 60.5 ps at
                                 SS). Release 1.0: SIGNOFF PASS
    =================  ========  ==============================================
 
 Both late changes route every signal net but the clock's again and start
-from the base layouts of the same build (``runs/release11_build.rst``).
+from the base layouts of the same build (``runs/release12_build.rst``).
 
 2.3 Changed instances and hold buffers
 --------------------------------------
@@ -103,8 +105,8 @@ level's cell area, from the project's checks. Table 3 gives the slice.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``tdu_slice``      none (base)                  4.4%                    24e32de
-   ``tdu_slice_eco``  62 (45 added, 14 resized,    4.4%                    24e32de
+   ``tdu_slice``      none (base)                  4.4%                    a359b79
+   ``tdu_slice_eco``  62 (45 added, 14 resized,    4.4%                    a359b79
                       3 moved), 0.19% of 32,595
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
@@ -122,9 +124,9 @@ Table 4 gives the top.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``lusk_tdu``       none (base)                  3.4%                    24e32de
-   ``lusk_tdu_eco``   679 (626 added, 42           3.4%                    24e32de
-                      resized, 11 moved), 2.03%
+   ``lusk_tdu``       none (base)                  3.4%                    a359b79
+   ``lusk_tdu_eco``   693 (640 added, 42           3.4%                    a359b79
+                      resized, 11 moved), 2.07%
                       of 33,512
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================

@@ -385,3 +385,12 @@ column.
      - 0
      - 4,667.7
      - `release11_build.rst`
+   * - lusk_tdu_eco
+     - build of commit ``a359b79``: the late change with its third round on the same base (kept by content), GDS; ``make checks`` pass (flat skew 60.5 ps SS, 47.7 ps FF; clock pins at most 56.4 ps); sign-off FAIL (electrical: net13906, detoured by the third round's route, 122.6 ps against 110); the other three revisions as in the build of ``24e32de``
+     - +6.4
+     - 0
+     - +2.2 (flat, FF)
+     - 0
+     - 0
+     - 4,669.7
+     - `release12_build.rst`
