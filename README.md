@@ -31,9 +31,10 @@ its third round (commit `4bd91c2`) took the four nets of the build of
 lets the split rounds go on until one finds nothing to split; no
 `make signoff` has run it yet (a trial of one more round on this build's
 database is in `runs/release12_build.rst`, section 4). `signoff/pending`
-lists the late change's `electrical` item until a build passes it; the
-row must go before the next release build, since a row with nothing
-failing under it fails the build.
+is empty since the commit after `f1ce94a`, for the next release build,
+which runs the repeated split rounds: that build fails unless the late
+change passes `electrical` (a row with nothing failing under it would
+fail the build too).
 
 Stages kept by content in the build of `a359b79`: its build folder,
 outside the repository, was the one of the build of `24e32de`. The
@@ -110,8 +111,8 @@ Open:
   build of `24e32de`, and its route made one new slow net (design review
   P23). Commit `9e2a466` repeats the split rounds until one finds nothing
   to split; it has not run in any `make signoff`. Release 1.1 needs
-  `make signoff` from a clean clone of a commit that holds it, with the
-  `signoff/pending` row removed (about four and a half hours with the
+  `make signoff` from a clean clone of a commit that holds it, with
+  `signoff/pending` empty (about four and a half hours with the
   slice's and the top's layouts kept by content; the late changes, which
   rebuild when their inputs are newer, run again).
 - **Third repair round of the base**: in the builds of `24e32de` and
