@@ -34,8 +34,26 @@ ECO_ENV = $(FLOW_ENV) DESIGN=tdu_slice LEVEL=slice MACROS="$(MACROS_tdu_slice)" 
 # ECO when it ran again in the same folder ("Duplicate MACRO name").
 slice-eco: $(ECO_OUT)/7_final.odb
 
-$(ECO_OUT)/7_final.odb: $(BASE)/7_final.odb $(BASE)/tdu_slice.lef eco/tdu_slice_eco.tcl \
-                        constraints/tdu_slice_eco_func.sdc constraints/tdu_slice_func.sdc
+# Each late change reruns when the content of its inputs or its settings
+# change, whatever the files' dates, as the stages do (Makefile, "Content
+# stamps"): in a fresh checkout every committed file is newer than the
+# build folder's databases, and the slice's late change, about an hour and
+# a half, ran again in every release build with nothing changed. The base's
+# sign-off parasitics, which the late changes also read, are made by the
+# sign-off command from the base's database, which is hashed.
+define eco_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(filter-out NUM_THREADS=%,$(2))'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SLICE_ECO_INPUTS = $(BASE)/7_final.odb $(BASE)/tdu_slice.lef eco/tdu_slice_eco.tcl \
+                   constraints/tdu_slice_eco_func.sdc constraints/tdu_slice_func.sdc
+
+$(ECO_OUT)/stamps/eco.hash: $(SLICE_ECO_INPUTS) FORCE
+	$(call eco_stamp,$(SLICE_ECO_INPUTS),$(ECO_ENV))
+
+$(ECO_OUT)/7_final.odb: $(ECO_OUT)/stamps/eco.hash
 	@mkdir -p $(ECO_OUT)/logs
 	rm -f $(ECO_OUT)/*.lef
 	cp $(BASE)/7_final.odb $(ECO_OUT)/base.odb
@@ -117,9 +135,13 @@ TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/tdu_slice,.lef _SS.lib _TT.lib
 # reads the base folder, so the base still rebuilds exactly.
 top-late-eco: $(TOP_ECO_OUT)/7_final.odb
 
-$(TOP_ECO_OUT)/7_final.odb: $(BASE_TOP)/7_final.odb $(foreach corner,$(CORNERS),$(TOP_BASE_PARASITICS)/$(corner).spef) \
-                            eco/lusk_tdu_eco.tcl constraints/lusk_tdu_eco_func.sdc constraints/lusk_tdu_func.sdc \
-                            $(TOP_ECO_VIEW_FILES)
+TOP_ECO_INPUTS = $(BASE_TOP)/7_final.odb eco/lusk_tdu_eco.tcl constraints/lusk_tdu_eco_func.sdc \
+                 constraints/lusk_tdu_func.sdc $(TOP_ECO_VIEW_FILES)
+
+$(TOP_ECO_OUT)/stamps/eco.hash: $(TOP_ECO_INPUTS) FORCE
+	$(call eco_stamp,$(TOP_ECO_INPUTS),$(TOP_ECO_ENV))
+
+$(TOP_ECO_OUT)/7_final.odb: $(TOP_ECO_OUT)/stamps/eco.hash
 	@mkdir -p $(TOP_ECO_OUT)/logs
 	rm -f $(TOP_ECO_OUT)/*.lef
 	cp $(BASE_TOP)/7_final.odb $(TOP_ECO_OUT)/base.odb
