@@ -434,8 +434,30 @@ tools' lines and the figures before and after.
        that touches is routed again (commit ``4bd91c2``). Since that
        round's route detoured another net, the rounds now go on until
        one finds nothing to split, up to the sixth (commit ``9e2a466``).
-     - Partly covered: the build of commit ``a359b79``
-       (``runs/release12_build.rst``) ran the third round, which took the
-       four nets under 110 ps; its route then took ``net13906`` along M2
-       and M3 to 122.6 ps at SS, and sign-off's ``electrical`` failed on
-       it (9 pins). The rounds after the third have run in no build.
+     - The build of commit ``a359b79`` (``runs/release12_build.rst``)
+       ran the third round, which took the four nets under 110 ps; its
+       route then took ``net13906`` along M2 and M3 to 122.6 ps at SS,
+       and sign-off's ``electrical`` failed on it (9 pins). The build of
+       commit ``a0b5b88`` (release 1.1, ``runs/release13_build.rst``)
+       ran the repeated rounds: the fourth split five nets,
+       ``net13906`` among them, its route left no net over the margin,
+       the fifth found nothing to split, and sign-off's ``electrical``
+       passed 13 of 13 items (worst 101.1 ps at SS). The sixth round's
+       bound was not reached.
+   * - P24
+     - Both late changes were rebuilt when their inputs were newer, and
+       in a fresh checkout every committed file is: each release build
+       ran the slice's late change again (about an hour and a half) with
+       nothing in it changed, and the top's late change waited for it.
+     - The late changes rerun when the content of their inputs or their
+       settings change, with content stamps as the stages have
+       (``flow/eco.mk``, commit ``a0b5b88``).
+     - The build of commit ``a0b5b88`` (``runs/release13_build.rst``):
+       the slice's late change was kept, its stamp written in the clone
+       before the build since the folder held none, and the top's late
+       change, whose script had changed, ran; the top's late change
+       started 41 minutes into the build against 89 in the build of
+       ``a359b79``. A run with a changed input of the slice's late
+       change has not been made. The stamp's name clashes with the
+       repair stage's when ``make checks`` runs on a late change's
+       folder (a warning; no recipe runs).

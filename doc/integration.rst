@@ -58,37 +58,36 @@ slice have the same abstract; the top's late change stops if they differ.
 -------------------
 
 Table 2 gives the sign-off run of each revision in the build of commit
-``a359b79`` by ``make signoff`` from a clean clone, made for release 1.1.
-Release 1.0 (commit ``729239c``) signed off all four revisions; in this
-build, as in the build of commit ``24e32de``, the top's late change
-failed sign-off, so release 1.0 remains the signed-off release. The
-slice's revisions and the top's base read the same in both builds.
+``a0b5b88`` by ``make signoff`` from a clean clone: release 1.1. All
+four revisions signed off, as in release 1.0 (commit ``729239c``). The
+slice's revisions and the top's base read the same as in the builds of
+commits ``24e32de`` and ``a359b79``.
 
 .. table:: Table 2. Sign-off by revision
 
    =================  ========  ==============================================
    Revision           Run       Verdict
    =================  ========  ==============================================
-   ``tdu_slice``      a359b79   SIGNOFF PASS, 28 checks passed, setup +46.4 ps
+   ``tdu_slice``      a0b5b88   SIGNOFF PASS, 28 checks passed, setup +46.4 ps
                                 and hold +2.7 ps at the worst corner
-   ``tdu_slice_eco``  a359b79   SIGNOFF PASS, 29 checks passed, setup +49.9 ps
+   ``tdu_slice_eco``  a0b5b88   SIGNOFF PASS, 29 checks passed, setup +49.9 ps
                                 and hold +1.4 ps at the worst corner
-   ``lusk_tdu``       a359b79   SIGNOFF PASS, 29 checks passed, setup
+   ``lusk_tdu``       a0b5b88   SIGNOFF PASS, 29 checks passed, setup
                                 +18.7 ps and hold +18.2 ps; the project's
                                 checks pass (clock slew 57.1 ps, flat skew
                                 59.6 ps at SS)
-   ``lusk_tdu_eco``   a359b79   SIGNOFF FAIL, 29 checks passed,
-                                ``electrical`` failed (one data net over
-                                110 ps, 122.6 ps at SS; the build of
-                                24e32de: four, 176.9 ps); setup
+   ``lusk_tdu_eco``   a0b5b88   SIGNOFF PASS, 30 checks passed, setup
                                 +6.4 ps and hold +9.1 ps at 10 ps of hold
-                                uncertainty; the project's checks pass
-                                (clock slew 56.4 ps, flat skew 60.5 ps at
-                                SS). Release 1.0: SIGNOFF PASS
+                                uncertainty, data-net slew at most
+                                101.1 ps at SS (110 ps); the project's
+                                checks pass (clock slew 56.4 ps, flat skew
+                                60.5 ps at SS)
    =================  ========  ==============================================
 
 Both late changes route every signal net but the clock's again and start
-from the base layouts of the same build (``runs/release12_build.rst``).
+from the base layouts of the same build folder; the top's then splits
+slow data nets in rounds until one finds nothing to split
+(``runs/release13_build.rst``).
 
 2.3 Changed instances and hold buffers
 --------------------------------------
@@ -105,8 +104,8 @@ level's cell area, from the project's checks. Table 3 gives the slice.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``tdu_slice``      none (base)                  4.4%                    a359b79
-   ``tdu_slice_eco``  62 (45 added, 14 resized,    4.4%                    a359b79
+   ``tdu_slice``      none (base)                  4.4%                    a0b5b88
+   ``tdu_slice_eco``  62 (45 added, 14 resized,    4.4%                    a0b5b88
                       3 moved), 0.19% of 32,595
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================
@@ -124,9 +123,9 @@ Table 4 gives the top.
    Revision           Changed instances            Hold buffers, share     Run
                                                    of cell area
    =================  ===========================  ======================  =================
-   ``lusk_tdu``       none (base)                  3.4%                    a359b79
-   ``lusk_tdu_eco``   693 (640 added, 42           3.4%                    a359b79
-                      resized, 11 moved), 2.07%
+   ``lusk_tdu``       none (base)                  3.4%                    a0b5b88
+   ``lusk_tdu_eco``   698 (645 added, 42           3.4%                    a0b5b88
+                      resized, 11 moved), 2.08%
                       of 33,512
    Limit              3% of the base's instances   under 10%
    =================  ===========================  ======================  =================

@@ -394,3 +394,12 @@ column.
      - 0
      - 4,669.7
      - `release12_build.rst`
+   * - lusk_tdu_eco
+     - build of commit ``a0b5b88`` (release 1.1): the late change with its split rounds repeated (four split, the fifth found nothing) on the same base (kept by content), GDS; ``make checks`` pass (flat skew 60.5 ps SS, 47.7 ps FF; clock pins at most 56.4 ps); sign-off PASS (data-net slew at most 101.1 ps against 110); the other three revisions as in the build of ``24e32de``, the slice's late change kept
+     - +6.4
+     - 0
+     - +2.2 (flat, FF)
+     - 0
+     - 0
+     - 4,670.5
+     - `release13_build.rst`

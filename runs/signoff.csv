@@ -18,19 +18,19 @@ lusk_tdu,wire_length_um,517551
 lusk_tdu_eco,bench_bin_stall_cycles,0
 lusk_tdu_eco,bench_drain_refs_per_cycle,7.946
 lusk_tdu_eco,bench_first_ref_cycles,9
-lusk_tdu_eco,cell_area_um2,4669.74
+lusk_tdu_eco,cell_area_um2,4670.47
 lusk_tdu_eco,core_area_um2,207510
 lusk_tdu_eco,die_area_um2,208167
 lusk_tdu_eco,excepted_endpoints,562
 lusk_tdu_eco,exceptions,16
-lusk_tdu_eco,hold_slack_ns,0.009145
+lusk_tdu_eco,hold_slack_ns,0.009149
 lusk_tdu_eco,max_delays_ns,1.111
 lusk_tdu_eco,period_ns,1.111
 lusk_tdu_eco,power_mw,281.19
 lusk_tdu_eco,setup_slack_ns,0.006361
 lusk_tdu_eco,synth_cells,22906
 lusk_tdu_eco,timed_endpoints,19976
-lusk_tdu_eco,wire_length_um,518119
+lusk_tdu_eco,wire_length_um,518149
 tdu_slice,bench_bin_stall_cycles,0
 tdu_slice,bench_drain_refs_per_cycle,7.946
 tdu_slice,bench_first_ref_cycles,9

@@ -16,43 +16,35 @@ and the column gap, pins on the south and west edges and at the notch.*
 
 ## Status
 
-**Release 1.0 (commit `729239c`, below) is the signed-off release.
-Release 1.1 is not named yet.** The last `make signoff SIGNOFF_JOBS=3
-SIGNOFF_CORES=10` ran from a clean clone of commit `a359b79`
-(`runs/release12_build.rst`, 4 h 34 min) and ended "signoff: 1 misses
-(MISS above)". The slice in both revisions and the top's base revision
-signed off (SIGNOFF PASS) with every project check, figure for figure as
-in the build of commit `24e32de` (`runs/release11_build.rst`), and both
-top revisions meet the two clock targets that release 1.0 missed. The
-top's late change failed sign-off's `electrical` item on one data net:
-its third round (commit `4bd91c2`) took the four nets of the build of
-`24e32de` (up to 176.9 ps) under 110 ps, and its route detoured
-`net13906` along M2 and M3 to 122.6 ps at SS (9 pins). Commit `9e2a466`
-lets the split rounds go on until one finds nothing to split; no
-`make signoff` has run it yet (a trial of one more round on this build's
-database is in `runs/release12_build.rst`, section 4). `signoff/pending`
-is empty since the commit after `f1ce94a`, for the next release build,
-which runs the repeated split rounds: that build fails unless the late
-change passes `electrical` (a row with nothing failing under it would
-fail the build too).
+**Release 1.1 is commit `a0b5b88`**, built by `make signoff
+SIGNOFF_JOBS=3 SIGNOFF_CORES=10` from a clean clone of that commit
+(`runs/release13_build.rst`, 4 h 25 min), which ended "signoff: every
+step passed": all four revisions SIGNOFF PASS (`signoff run --record`)
+with every project check, and both top revisions meet the two clock
+targets that release 1.0 missed. `signoff/pending` is empty. Release 1.0
+(commit `729239c`, below) signed off all four revisions with those two
+targets open.
 
-Stages kept by content in the build of `a359b79`: its build folder,
-outside the repository, was the one of the build of `24e32de`. The
-slice's layout and views and the top's stages from synthesis through the
-repair stage, finish and views were kept, since the content of their
-inputs was unchanged (they were built there in the build of `24e32de`
-and, for the top's stages through detailed route, in run 25, commit
-`ebc1e96`). Both late changes, every sign-off run, every project check
-and the hand-off folders ran in the build. `runs/signoff.csv` holds that
-build's `--record` rows (the late change's from its failing run). The
-RTL is frozen at commit `30929fe`.
+Stages kept by content in the build of `a0b5b88`: its build folder,
+outside the repository, was the one of the builds of `24e32de` and
+`a359b79`. The slice's layout and views and the top's stages from
+synthesis through the repair stage, finish and views were kept, since the
+content of their inputs was unchanged (built there by the build of
+`24e32de` and, for the top's stages through detailed route, by run 25,
+commit `ebc1e96`). The slice's late change was kept from the build of
+`a359b79`: its content stamp is new in `a0b5b88`, so it was written in
+the clone before the build, from the inputs at that commit, none of
+which changed since `a359b79` (`runs/release13_build.rst` says how). The
+top's late change, every sign-off run, every project check and the
+hand-off folders ran in the build. `runs/signoff.csv` holds that build's
+`--record` rows. The RTL is frozen at commit `30929fe`.
 
-| Revision | Sign-off (whole run, `--record`), build of `a359b79` | Project checks |
+| Revision | Sign-off (whole run, `--record`), build of `a0b5b88` | Project checks |
 |---|---|---|
 | `tdu_slice` | **SIGNOFF PASS**, 28 checks (setup +46.4 ps, hold +2.7 ps, IR 0.364%) | all pass |
 | `tdu_slice_eco` | **SIGNOFF PASS**, 29 checks (setup +49.9 ps, hold +1.4 ps at 10 ps, IR 0.366%) | all pass; 62 changed instances, 0.19% |
 | `lusk_tdu` | **SIGNOFF PASS**, 29 checks (setup +18.7 ps, hold +18.2 ps, IR 0.879%) | all pass (clock slew 57.1 ps, flat skew 59.6 ps at SS) |
-| `lusk_tdu_eco` | **SIGNOFF FAIL**, 29 checks passed, `electrical` failed (9 data pins over 110 ps at SS, worst 122.6 ps; setup +6.4 ps, hold +9.1 ps at 10 ps, IR 0.864%) | all pass (clock slew 56.4 ps, flat skew 60.5 ps at SS); 693 changed instances, 2.07% |
+| `lusk_tdu_eco` | **SIGNOFF PASS**, 30 checks (setup +6.4 ps, hold +9.1 ps at 10 ps, data-net slew 101.1 ps, IR 0.864%) | all pass (clock slew 56.4 ps, flat skew 60.5 ps at SS); 698 changed instances, 2.08% |
 
 **What changed since release 1.0.** The top's clock tree is built to a
 plan (Lusk-TDU Specification, section 4.6): a `BUFx16f` at the `clk` pin
@@ -65,8 +57,11 @@ below a spine. The tree is balanced on global-route parasitics at the
 tree stage and again on extracted wires in the repair stage; the old
 leaf moves are gone. Sign-off's clock-slew item at TT led to a 60 um wire
 split in the tree stage, and a repair-stage detour to a third repair
-round for slow data nets (runs 24 and 24b, `runs/top_r24_route.rst`). The
-slice and both slice revisions are unchanged. The mutant survivors of
+round for slow data nets (runs 24 and 24b, `runs/top_r24_route.rst`).
+The top's late change splits slow data nets in rounds, each on the
+extraction of the route before it, until one finds nothing to split
+(four rounds split in the build of `a0b5b88`, the fifth found nothing).
+The slice and both slice revisions are unchanged. The mutant survivors of
 release 1.0 have new bench checks, proofs or an output comparison
 (specification, section 9.2).
 
@@ -76,47 +71,44 @@ release 1.0 have new bench checks, proofs or an output comparison
 `24e32de`: trunk red, the tree builder's register tree green, the south
 tree orange, balance cells blue, slices grey.*
 
-The figures below come from the build of commit `a359b79`; the slice's
-revisions and the top's base read the same in the build of `24e32de`.
+The figures below come from the build of commit `a0b5b88` (release
+1.1); the slice's revisions and the top's base read the same in the
+builds of `24e32de` and `a359b79`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +46.4 ps (base), +49.9 ps (ECO) | build of `a359b79`, sign-off |
-| Hold at SS and FF, slice | slack >= 0 | +2.7 ps at 5 ps uncertainty (base), +1.4 ps at 10 ps (ECO) | build of `a359b79`, sign-off |
-| Setup, top | slack >= 0 | +18.7 ps (base), +6.4 ps (ECO) | build of `a359b79`, sign-off |
-| Hold, top | slack >= 0 | +18.2 ps at 5 ps uncertainty (base), +9.1 ps at 10 ps (ECO), on the slices' views | build of `a359b79`, sign-off |
-| Setup and hold across both levels (flat) | slack >= 0 | base: setup +18.7 ps at SS; hold +11.1 ps at SS, +2.7 ps at FF. ECO (10 ps hold uncertainty): setup +6.4 ps at SS; hold +17.1 ps at SS, +2.2 ps at FF | build of `a359b79`, `make checks` |
-| Data-net transition | 150 ps (110 ps ECO) | slice: worst 109.4 ps at SS in the ECO; top: 116.5 ps at SS (base); 9 pins over 110 ps at SS on one net, worst 122.6 ps at `_34298_/A` (ECO, **open**; the build of `24e32de`: 16 pins on four nets, 176.9 ps) | build of `a359b79`, sign-off |
-| Clock-net transition | 80 ps at every tree pin | slice 69.1 ps (base), 69.0 ps (ECO); top 57.1 ps at SS and 48.3 ps at FF (base), 56.4 ps at SS and 49.9 ps at FF (ECO) | build of `a359b79`, `make checks` |
-| Core-clock skew across both levels | 100 ps | slice alone 36.9 ps (base), 37.1 ps (ECO); top 59.6 ps at SS and 47.2 ps at FF (base), 60.5 ps at SS and 47.7 ps at FF (ECO) | build of `a359b79`, `make checks` |
-| Slice utilization | 54% | 53.9% at floorplan | build of `a359b79`, `make checks` |
-| Top channels | at most 12 um | 8.1 to 11.2 um | build of `a359b79`, `make checks` |
-| SLVT share | at most 32% of cells | 0.4% slice (both revisions), 1.4% top (base), 1.6% top (ECO) | build of `a359b79`, `make checks` |
-| Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 3.4% top (both revisions) | build of `a359b79`, `make checks` |
-| Changed instances, late change | at most 3% | slice 0.19% (62 of 32,595: 45 added, 14 resized, 3 moved); top 2.07% (693 of 33,512: 640 added, 42 resized, 11 moved) | build of `a359b79`, sign-off's frozen figures |
-| Static IR drop, slice share | 1% | 0.349% VDD, 0.364% VSS (base); 0.350%, 0.366% (ECO) | build of `a359b79`, sign-off |
-| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.879% VSS (base); 0.832% VDD, 0.864% VSS (ECO) | build of `a359b79`, sign-off |
-| DRC | no class beyond a stock block's | none in any of the four revisions | build of `a359b79`, sign-off |
-| `drain_refs_per_cycle` | at least 7.0 | 7.946 | build of `a359b79`, bench, workload |
-| `bin_stall_cycles` | 0 | 0 | build of `a359b79`, bench, workload |
-| `first_ref_cycles` | at most 10 | 9 | build of `a359b79`, bench, latency |
-| Slice cells | 48,000 in the limits | 27,089 synthesized with buffers, 32,595 placed (base), 32,640 (ECO) | build of `a359b79`, sign-off |
-| Top cells | 30,000 in the limits | 22,906 synthesized, 33,512 placed (base), 34,152 (ECO) | build of `a359b79`, sign-off |
-| Mutants caught, all logic and control | 85% and 70% | slice 27 of 30 and 18 of 20; top 29 of 30 and 16 of 20 | build of `a359b79`, sign-off |
+| Setup at SS, 5% OCV, 30 ps uncertainty, slice | slack >= 0 | +46.4 ps (base), +49.9 ps (ECO) | build of `a0b5b88`, sign-off |
+| Hold at SS and FF, slice | slack >= 0 | +2.7 ps at 5 ps uncertainty (base), +1.4 ps at 10 ps (ECO) | build of `a0b5b88`, sign-off |
+| Setup, top | slack >= 0 | +18.7 ps (base), +6.4 ps (ECO) | build of `a0b5b88`, sign-off |
+| Hold, top | slack >= 0 | +18.2 ps at 5 ps uncertainty (base), +9.1 ps at 10 ps (ECO), on the slices' views | build of `a0b5b88`, sign-off |
+| Setup and hold across both levels (flat) | slack >= 0 | base: setup +18.7 ps at SS; hold +11.1 ps at SS, +2.7 ps at FF. ECO (10 ps hold uncertainty): setup +6.4 ps at SS; hold +17.1 ps at SS, +2.2 ps at FF | build of `a0b5b88`, `make checks` |
+| Data-net transition | 150 ps (110 ps ECO) | slice: worst 109.4 ps at SS in the ECO; top: 116.5 ps at SS (base), 101.1 ps at SS at `_29945_/B` (ECO; 122.6 ps on one net in the build of `a359b79`, 176.9 ps on four in the build of `24e32de`) | build of `a0b5b88`, sign-off |
+| Clock-net transition | 80 ps at every tree pin | slice 69.1 ps (base), 69.0 ps (ECO); top 57.1 ps at SS and 48.3 ps at FF (base), 56.4 ps at SS and 49.9 ps at FF (ECO) | build of `a0b5b88`, `make checks` |
+| Core-clock skew across both levels | 100 ps | slice alone 36.9 ps (base), 37.1 ps (ECO); top 59.6 ps at SS and 47.2 ps at FF (base), 60.5 ps at SS and 47.7 ps at FF (ECO) | build of `a0b5b88`, `make checks` |
+| Slice utilization | 54% | 53.9% at floorplan | build of `a0b5b88`, `make checks` |
+| Top channels | at most 12 um | 8.1 to 11.2 um | build of `a0b5b88`, `make checks` |
+| SLVT share | at most 32% of cells | 0.4% slice (both revisions), 1.4% top (base), 1.6% top (ECO) | build of `a0b5b88`, `make checks` |
+| Hold buffers | under 10% of cell area | 4.4% slice (both revisions), 3.4% top (both revisions) | build of `a0b5b88`, `make checks` |
+| Changed instances, late change | at most 3% | slice 0.19% (62 of 32,595: 45 added, 14 resized, 3 moved); top 2.08% (698 of 33,512: 645 added, 42 resized, 11 moved) | build of `a0b5b88`, sign-off's frozen figures |
+| Static IR drop, slice share | 1% | 0.349% VDD, 0.364% VSS (base); 0.350%, 0.366% (ECO) | build of `a0b5b88`, sign-off |
+| Static IR drop, top share | 2% | 0.832% VDD (5.24 mV at `u_slice0`), 0.879% VSS (base); 0.832% VDD, 0.864% VSS (ECO) | build of `a0b5b88`, sign-off |
+| DRC | no class beyond a stock block's | none in any of the four revisions | build of `a0b5b88`, sign-off |
+| `drain_refs_per_cycle` | at least 7.0 | 7.946 | build of `a0b5b88`, bench, workload |
+| `bin_stall_cycles` | 0 | 0 | build of `a0b5b88`, bench, workload |
+| `first_ref_cycles` | at most 10 | 9 | build of `a0b5b88`, bench, latency |
+| Slice cells | 48,000 in the limits | 27,089 synthesized with buffers, 32,595 placed (base), 32,640 (ECO) | build of `a0b5b88`, sign-off |
+| Top cells | 30,000 in the limits | 22,906 synthesized, 33,512 placed (base), 34,157 (ECO) | build of `a0b5b88`, sign-off |
+| Mutants caught, all logic and control | 85% and 70% | slice 27 of 30 and 18 of 20; top 29 of 30 and 16 of 20 | build of `a0b5b88`, sign-off |
 
 Open:
 
-- **Release 1.1**: not named. The late change's sign-off fails on
-  data-net slew (above): the third round cleared the four nets of the
-  build of `24e32de`, and its route made one new slow net (design review
-  P23). Commit `9e2a466` repeats the split rounds until one finds nothing
-  to split; it has not run in any `make signoff`. Release 1.1 needs
-  `make signoff` from a clean clone of a commit that holds it, with
-  `signoff/pending` empty (about four and a half hours with the
-  slice's and the top's layouts kept by content; the late changes, which
-  rebuild when their inputs are newer, run again).
-- **Third repair round of the base**: in the builds of `24e32de` and
-  `a359b79` (the same stage, kept) it found no slow net, so its split has run in no build (design review P22).
+- **Late-change stamp name**: `make checks` run with `OUT` set to a late
+  change's folder warns "overriding recipe" for `stamps/eco.hash` and
+  `7_final.odb`, since the flow's own repair stage names its stamp the
+  same; the checks build neither, so no recipe runs, but the names clash
+  (`runs/release13_build.rst`).
+- **Third repair round of the base**: in the builds of `24e32de`,
+  `a359b79` and `a0b5b88` (the same stage, kept) it found no slow net, so its split has run in no build (design review P22).
 - **Slice pins' delay steps**: a delay cell at a slice clock pin adds 29
   to 35 ps (a 33 ps step), so the balance can leave a slice's pin up to
   about 16 ps from its target; after the build's repair stage the slice
@@ -166,7 +158,7 @@ Debian package `rumur`.
 | `make model` | Both protocol models (outside CI) |
 | `make mutant-proofs`, `make mutant-outputs` | SBY proofs (4 minutes) and a port-trace comparison of RTL and mutant over every bench run (about an hour on 4 cores) for the mutant survivors that change no output; each has a `-bad` target that must fail (outside CI) |
 | `make checks` | The project's own checks of what sign-off does not judge (`DESIGN=` the level) |
-| `make signoff` | All four layouts (slice, slice ECO, top, top ECO) from a clean checkout, each judged by `signoff run --record`, `make checks` and, for an ECO, its changed-instance count; fails on a miss that `signoff/pending` does not list (keys `REVISION/STEP` for the project's own steps). `SIGNOFF_JOBS=N` runs steps side by side (sign-off runs take turns); about 7.5 hours with 3 from an empty build folder, 11 in sequence; stages whose inputs' content is unchanged are kept (release 1.0, with the layouts through the top's repair stage kept: 3 h 54 min; the build of `24e32de`, with the slice's layout and the top's through its detailed route kept: 5 h 33 min; the build of `a359b79`, with both layouts kept and the late changes run: 4 h 34 min). `SIGNOFF_CORES` (default 5) sets each sign-off run's cores |
+| `make signoff` | All four layouts (slice, slice ECO, top, top ECO) from a clean checkout, each judged by `signoff run --record`, `make checks` and, for an ECO, its changed-instance count; fails on a miss that `signoff/pending` does not list (keys `REVISION/STEP` for the project's own steps). `SIGNOFF_JOBS=N` runs steps side by side (sign-off runs take turns); about 7.5 hours with 3 from an empty build folder, 11 in sequence; stages whose inputs' content is unchanged are kept (release 1.0, with the layouts through the top's repair stage kept: 3 h 54 min; the build of `24e32de`, with the slice's layout and the top's through its detailed route kept: 5 h 33 min; the build of `a359b79`, with both layouts kept and the late changes run: 4 h 34 min; release 1.1, the build of `a0b5b88`, with both layouts and the slice's late change kept: 4 h 25 min). `SIGNOFF_CORES` (default 5) sets each sign-off run's cores |
 | `make views` | The hand-off views of all four revisions (GDS, LEF, Liberty by corner, netlist, SPEF by corner from sign-off, SDC by mode, scan chains) in `build/handoff/REVISION/`; needs each revision's sign-off run |
 | `signoff run signoff/tdu_slice.toml` | Sign-off of the slice, then `signoff/lusk_tdu.toml` for the top |
 
