@@ -42,7 +42,8 @@ The new stamps make ``make`` warn "overriding recipe for target
 'build/tdu_slice_eco/stamps/eco.hash'" (and the same for
 ``7_final.odb``) when ``make checks`` runs with ``OUT`` set to a late
 change's folder: the flow's own ``eco`` stage (``flow/eco.tcl``, the
-top's repair) names its stamp ``$(OUT)/stamps/eco.hash`` too. The
+top's repair) names its stamp ``$(OUT)/stamps/eco.hash`` too, and the
+finish stage its database ``$(OUT)/7_final.odb``. The
 checks have no file prerequisites, so neither recipe runs there; the
 clash is listed, not removed, since renaming the stamp would rerun the
 slice's late change in the next build.

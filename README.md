@@ -104,9 +104,9 @@ Open:
 
 - **Late-change stamp name**: `make checks` run with `OUT` set to a late
   change's folder warns "overriding recipe" for `stamps/eco.hash` and
-  `7_final.odb`, since the flow's own repair stage names its stamp the
-  same; the checks build neither, so no recipe runs, but the names clash
-  (`runs/release13_build.rst`).
+  `7_final.odb`, since the flow's own repair stage and finish stage name
+  their stamp and database the same; the checks build neither, so no
+  recipe runs, but the names clash (`runs/release13_build.rst`).
 - **Third repair round of the base**: in the builds of `24e32de`,
   `a359b79` and `a0b5b88` (the same stage, kept) it found no slow net, so its split has run in no build (design review P22).
 - **Slice pins' delay steps**: a delay cell at a slice clock pin adds 29
