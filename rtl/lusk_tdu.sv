@@ -334,7 +334,23 @@ module lusk_tdu (
   // ----------------------------------------------------------------------
   // APB registers
   // ----------------------------------------------------------------------
-  assign idle = (&link_idle) & !draining & !binned_any;
+  // Markers sent to the slices, per pipe, less the drains started. A batch
+  // with both counts above 0 is binned, but the scheduler learns it only once
+  // the slices have written back their open headers.
+  logic [1:0][1:0]  markers_sent;
+  logic             batch_marked;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      markers_sent <= '0;
+    end else begin
+      markers_sent[0] <= markers_sent[0] + {1'b0, rec0_valid[0] & rec0_marker} - {1'b0, drain_start};
+      markers_sent[1] <= markers_sent[1] + {1'b0, rec1_valid[0] & rec1_marker} - {1'b0, drain_start};
+    end
+  end
+
+  assign batch_marked = (markers_sent[0] != 2'd0) & (markers_sent[1] != 2'd0);
+  assign idle         = (&link_idle) & !draining & !binned_any & !batch_marked;
 
   tdu_apb_regs u_apb_regs (
     .pclk           (pclk),

@@ -13,11 +13,14 @@ module tdu_bin_writer (
   // free list
   input  logic               free_ready,
   input  logic [6:0]         free_head,
+  input  logic [6:0]         free_second,
   input  logic               free_empty,
+  input  logic               free_single,
   output logic               allocate,
-  output logic               link_write,
-  output logic [6:0]         link_write_block,
-  output logic [6:0]         link_write_value,
+  output logic               allocate_second,
+  output logic [1:0]         link_write,
+  output logic [1:0][6:0]    link_write_block,
+  output logic [1:0][6:0]    link_write_value,
 
   // bin banks
   output logic [3:0]         bank_write,
@@ -74,10 +77,15 @@ module tdu_bin_writer (
   logic              read_landing   [2];
   logic [1:0]        read_slot      [2];
 
-  logic [1:0]        buffer_valid   [2];
-  logic [1:0]        buffer_bank    [2][2];
-  logic [7:0]        buffer_address [2][2];
-  logic [63:0]       buffer_data    [2][2];
+  // Four pairs a pipe: when both pipes write their four sub-lists' pairs to
+  // one bank in the same four cycles, pipe 1 holds four while pipe 0 writes.
+  localparam int PAIRS = 4;
+
+  logic [PAIRS-1:0]  buffer_valid   [2];
+  logic [1:0]        buffer_bank    [2][PAIRS];
+  logic [7:0]        buffer_address [2][PAIRS];
+  logic [63:0]       buffer_data    [2][PAIRS];
+  logic [1:0]        buffer_slot    [2];
 
   logic [63:0]       touched_pipe   [2];
   logic              done_sent;
@@ -99,7 +107,9 @@ module tdu_bin_writer (
   logic              append_try     [2];
   logic              pair_want      [2];
   logic              block_want     [2];
-  logic              alloc_blocked  [2];
+  logic              block_missing  [2];
+  logic              take_block     [2];
+  logic [6:0]        new_block      [2];
   logic              buffer_full    [2];
   logic              pair_go        [2];
   logic              single_go      [2];
@@ -117,7 +127,7 @@ module tdu_bin_writer (
   logic              consume        [2];
   logic              touch_go       [2];
   logic [1:0]        touch_slot     [2];
-  logic              buffer_clear   [2][2];
+  logic              buffer_clear   [2][PAIRS];
   logic              writeback_grant[2];
   logic              read_grant     [2];
   logic [7:0]        pair_address   [2];
@@ -194,11 +204,11 @@ module tdu_bin_writer (
     assign block_want[p] = count[p][0] && (count[p][3:1] == 3'd0);
     assign single_go[p]  = append_try[p] && !pair_want[p];
     assign pair_go[p]    = append_try[p] && pair_want[p] && !buffer_full[p] &&
-                           !(block_want[p] && (free_empty || alloc_blocked[p]));
-    assign drop_go[p]    = append_try[p] && block_want[p] && free_empty && !alloc_blocked[p];
+                           !(block_want[p] && block_missing[p]);
+    assign take_block[p] = pair_go[p] && block_want[p];
     assign append_go[p]  = single_go[p] || pair_go[p];
 
-    assign pair_block[p]   = block_want[p] ? free_head : tail[p];
+    assign pair_block[p]   = block_want[p] ? new_block[p] : tail[p];
     assign pair_address[p] = {pair_block[p], count[p][3]};
 
     // Miss: install an empty header at once, or read a written-back one
@@ -299,10 +309,10 @@ module tdu_bin_writer (
           if (!pair_want[p]) begin
             slot_pending[p][k] <= record_entry[p];
           end
-          if (pair_go[p] && block_want[p]) begin
-            slot_tail[p][k] <= free_head;
+          if (take_block[p]) begin
+            slot_tail[p][k] <= new_block[p];
             if (count[p][11:1] == 11'd0) begin
-              slot_head[p][k] <= free_head;
+              slot_head[p][k] <= new_block[p];
             end
           end
         end else if (install_go[p] && (victim[p] == 2'(k))) begin
@@ -392,53 +402,75 @@ module tdu_bin_writer (
       end
     end
 
-    // Pair write buffer
+    // Pair write buffer, filled at its lowest free entry
+    always_comb begin
+      buffer_slot[p] = 2'd0;
+      for (int e = PAIRS - 1; e >= 0; e--) begin
+        if (!buffer_valid[p][e]) begin
+          buffer_slot[p] = 2'(e);
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         buffer_valid[p] <= '0;
       end else begin
-        for (int e = 0; e < 2; e++) begin
+        for (int e = 0; e < PAIRS; e++) begin
           if (buffer_clear[p][e]) begin
             buffer_valid[p][e] <= 1'b0;
           end
         end
         if (pair_go[p]) begin
-          buffer_valid[p][buffer_valid[p][0]] <= 1'b1;
+          buffer_valid[p][buffer_slot[p]] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (pair_go[p]) begin
-        buffer_bank[p][buffer_valid[p][0]]    <= count[p][2:1];
-        buffer_address[p][buffer_valid[p][0]] <= pair_address[p];
-        buffer_data[p][buffer_valid[p][0]]    <= {record_entry[p], pending[p]};
+        buffer_bank[p][buffer_slot[p]]    <= count[p][2:1];
+        buffer_address[p][buffer_slot[p]] <= pair_address[p];
+        buffer_data[p][buffer_slot[p]]    <= {record_entry[p], pending[p]};
       end
     end
 
   end
 
   // ----------------------------------------------------------------------
-  // Block allocation, pipe 0 first
+  // Block allocation, two blocks a cycle
   // ----------------------------------------------------------------------
-  assign alloc_blocked[0] = 1'b0;
-  assign alloc_blocked[1] = append_try[0] && block_want[0];
+  // Pipe 0 takes the free head, and pipe 1 the block after it when pipe 0
+  // takes one too. When both pipes find the free list empty, pipe 1's drop
+  // waits a cycle, so that each dropped entry gives its own overflow pulse.
+  assign block_missing[0] = free_empty;
+  assign block_missing[1] = take_block[0] ? free_single : free_empty;
 
-  assign allocate = (pair_go[0] && block_want[0]) || (pair_go[1] && block_want[1]);
+  assign new_block[0] = free_head;
+  assign new_block[1] = take_block[0] ? free_second : free_head;
 
-  // Chain link written a cycle later; nothing reads it before the drain
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_write <= 1'b0;
-    end else begin
-      link_write <= (pair_go[0] && block_want[0] && (count[0][11:1] != 11'd0)) ||
-                    (pair_go[1] && block_want[1] && (count[1][11:1] != 11'd0));
+  assign drop_go[0] = append_try[0] && block_want[0] && free_empty;
+  assign drop_go[1] = append_try[1] && block_want[1] && block_missing[1] && !drop_go[0];
+
+  assign allocate        = take_block[0] || take_block[1];
+  assign allocate_second = take_block[0] && take_block[1];
+
+  // Chain links written a cycle later; nothing reads them before the drain
+  for (genvar p = 0; p < 2; p++) begin : g_link
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        link_write[p] <= 1'b0;
+      end else begin
+        link_write[p] <= take_block[p] && (count[p][11:1] != 11'd0);
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    link_write_block <= (pair_go[0] && block_want[0]) ? tail[0] : tail[1];
-    link_write_value <= free_head;
+    always_ff @(posedge clk) begin
+      link_write_block[p] <= tail[p];
+      link_write_value[p] <= new_block[p];
+    end
+
   end
 
   // ----------------------------------------------------------------------
@@ -446,15 +478,16 @@ module tdu_bin_writer (
   // ----------------------------------------------------------------------
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      buffer_clear[p][0] = 1'b0;
-      buffer_clear[p][1] = 1'b0;
+      for (int e = 0; e < PAIRS; e++) begin
+        buffer_clear[p][e] = 1'b0;
+      end
     end
     for (int b = 0; b < 4; b++) begin
       bank_write[b]   = 1'b0;
       bank_address[b] = buffer_address[0][0];
       bank_data[b]    = buffer_data[0][0];
       for (int p = 0; p < 2; p++) begin
-        for (int e = 0; e < 2; e++) begin
+        for (int e = 0; e < PAIRS; e++) begin
           if (!bank_write[b] && buffer_valid[p][e] && (buffer_bank[p][e] == 2'(b))) begin
             bank_write[b]      = 1'b1;
             bank_address[b]    = buffer_address[p][e];

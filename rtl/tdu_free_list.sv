@@ -7,15 +7,18 @@ module tdu_free_list (
   input  logic       scan_en,
   output logic       ready,
 
-  // allocation
+  // allocation, up to two blocks a cycle
   input  logic       allocate,
+  input  logic       allocate_second,
   output logic [6:0] allocate_block,
+  output logic [6:0] second_block,
   output logic       empty,
+  output logic       single,
 
-  // chain link of an appended block
-  input  logic       link_write,
-  input  logic [6:0] link_write_block,
-  input  logic [6:0] link_write_value,
+  // chain links of appended blocks, one per pipe
+  input  logic [1:0] link_write,
+  input  logic [1:0][6:0] link_write_block,
+  input  logic [1:0][6:0] link_write_value,
 
   // release
   input  logic       release_block,
@@ -37,12 +40,18 @@ module tdu_free_list (
   logic       push;
   logic [6:0] push_block;
   logic [6:0] read_address;
+  logic [6:0] head_link;
+  logic [6:0] third_block;
 
   // Read port: the free head while binning, the reader's block while draining.
   // Allocation and the chain walk never meet, since a slice never bins and
   // drains at the same time.
   assign read_address = read_select ? read_block : head;
   assign read_link    = links[read_address];
+  assign head_link    = read_link;
+
+  // The block after the first two, for a cycle that takes both
+  assign third_block = links[head_link];
 
   // Push: the reset walk frees 127 down to 0, leaving the chain 0, 1, .. 127
   assign push       = walking || release_block;
@@ -52,20 +61,24 @@ module tdu_free_list (
   // Its link is then written with the head, which is harmless because an
   // appended block's link is written before anything follows it.
   assign allocate_block = push ? push_block : head;
+  assign second_block   = push ? head : head_link;
   assign empty          = (free_count == 8'd0) && !push;
+  assign single         = (free_count == 8'd0) || ((free_count == 8'd1) && !push);
 
   // Link table, one clock gate per link
   for (genvar i = 0; i < BLOCKS; i++) begin : g_link
     logic link_clk;
-    logic link_hit;
+    logic link_hit_first;
+    logic link_hit_second;
     logic push_hit;
 
-    assign link_hit = link_write && (link_write_block == 7'(i));
-    assign push_hit = push && (push_block == 7'(i));
+    assign link_hit_first  = link_write[0] && (link_write_block[0] == 7'(i));
+    assign link_hit_second = link_write[1] && (link_write_block[1] == 7'(i));
+    assign push_hit        = push && (push_block == 7'(i));
 
     tdu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (link_hit || push_hit),
+      .enable      (link_hit_first || link_hit_second || push_hit),
       .test_enable (scan_en),
       .gated_clk   (link_clk)
     );
@@ -73,18 +86,26 @@ module tdu_free_list (
     logic [6:0] link;
 
     always_ff @(posedge link_clk) begin
-      link <= link_hit ? link_write_value : head;
+      if (link_hit_first) begin
+        link <= link_write_value[0];
+      end else if (link_hit_second) begin
+        link <= link_write_value[1];
+      end else begin
+        link <= head;
+      end
     end
 
     assign links[i] = link;
   end
 
-  // Allocation arrives late, so both counts are formed ahead of it
+  // Allocation arrives late, so every count is formed ahead of it
   logic [7:0] count_kept;
   logic [7:0] count_allocated;
+  logic [7:0] count_allocated_two;
 
-  assign count_kept      = free_count + {7'd0, push};
-  assign count_allocated = count_kept - 8'd1;
+  assign count_kept          = free_count + {7'd0, push};
+  assign count_allocated     = count_kept - 8'd1;
+  assign count_allocated_two = count_kept - 8'd2;
 
   // Head and count
   always_ff @(posedge clk) begin
@@ -96,10 +117,18 @@ module tdu_free_list (
     end else begin
       if (push && !allocate) begin
         head <= push_block;
+      end else if (allocate && allocate_second) begin
+        head <= push ? head_link : third_block;
       end else if (allocate && !push) begin
-        head <= read_link;
+        head <= head_link;
       end
-      free_count <= allocate ? count_allocated : count_kept;
+      if (allocate && allocate_second) begin
+        free_count <= count_allocated_two;
+      end else if (allocate) begin
+        free_count <= count_allocated;
+      end else begin
+        free_count <= count_kept;
+      end
       if (walking) begin
         walk_block <= walk_block - 7'd1;
         walking    <= (walk_block != 7'd0);

@@ -134,11 +134,14 @@ module tdu_slice #(
   // ----------------------------------------------------------------------
   logic              free_ready;
   logic [6:0]        free_head;
+  logic [6:0]        free_second;
   logic              free_empty;
+  logic              free_single;
   logic              allocate;
-  logic              link_write;
-  logic [6:0]        link_write_block;
-  logic [6:0]        link_write_value;
+  logic              allocate_second;
+  logic [1:0]        link_write;
+  logic [1:0][6:0]   link_write_block;
+  logic [1:0][6:0]   link_write_value;
   logic              release_block;
   logic [6:0]        release_number;
   logic [6:0]        link_read_block;
@@ -185,8 +188,11 @@ module tdu_slice #(
     .queue_pop         (queue_pop),
     .free_ready        (free_ready),
     .free_head         (free_head),
+    .free_second       (free_second),
     .free_empty        (free_empty),
+    .free_single       (free_single),
     .allocate          (allocate),
+    .allocate_second   (allocate_second),
     .link_write        (link_write),
     .link_write_block  (link_write_block),
     .link_write_value  (link_write_value),
@@ -211,8 +217,11 @@ module tdu_slice #(
     .scan_en          (scan_en),
     .ready            (free_ready),
     .allocate         (allocate),
+    .allocate_second  (allocate_second),
     .allocate_block   (free_head),
+    .second_block     (free_second),
     .empty            (free_empty),
+    .single           (free_single),
     .link_write       (link_write),
     .link_write_block (link_write_block),
     .link_write_value (link_write_value),
