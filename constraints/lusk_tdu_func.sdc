@@ -10,6 +10,9 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------
 create_clock -name clk  -period 1111  [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
+# A virtual clock launches the APB reset at its pin, so that the bound on
+# its synchronizer counts from the pin and not from its pclk input delay.
+create_clock -name apb_reset_virtual -period 10000
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  5  [all_clocks]
@@ -78,6 +81,13 @@ set_input_delay  {*}$outside -min 0    $apb_inputs
 set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0    $apb_outputs
 
+# The APB reset gates the APB outputs without a clock edge. Its input delay
+# leaves one core cycle of the pclk period between the pin and their 4 ns
+# output delay, after the setup uncertainty, since a max delay that ends at
+# a port would subtract that output delay.
+set_input_delay  {*}$outside -max [expr {10000 - 4000 - 1111 - 30}] [get_ports presetn]
+set_input_delay  {*}$outside -min 0                                 [get_ports presetn]
+
 # Chain 17 holds the APB flip-flops
 set_input_delay  {*}$outside -max 500 [get_ports {scan_in[17]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[17]}]
@@ -110,18 +120,17 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 # Being asynchronous, it has no hold relation to the clock on any path.
 set_false_path -hold -from [get_ports rst_n]
 
-# The APB reset gates the APB outputs within the APB budgets; only its
-# path into the synchronizer is bounded by the max delay.
-set outside [at_mean_arrival pclk]
-set_input_delay {*}$outside -max 500 [get_ports presetn]
-set_input_delay {*}$outside -min 0   [get_ports presetn]
-# Only the synchronizer flops have an asynchronous clear.
+# The APB reset clears its synchronizer without a clock edge. That path is
+# bounded by one core cycle from the pin, launched by the virtual clock,
+# because the reset has no clock relation.
 set reset_pins [get_pins */RESETN]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn] -to $reset_pins
-
-# The synchronizer releases the reset, so its assertion has no hold
-# relation to the clock.
+set_input_delay 0 -clock apb_reset_virtual -add_delay [get_ports presetn]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_reset_virtual] -to $reset_pins
+# The synchronizer releases the reset, so its assertion has no hold relation
+# to the clock. The paths to the APB outputs keep their hold check against
+# pclk, and the virtual clock, which stands only for the pin, takes none.
 set_false_path -hold -from [get_ports presetn] -to $reset_pins
+set_false_path -hold -from [get_clocks apb_reset_virtual]
 
 # ----------------------------------------------------------------------
 # Clock domain crossings

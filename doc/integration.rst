@@ -200,10 +200,24 @@ gives the outputs that the resets gate without a clock edge.
    ``apb_rdata``, ``apb_irq``                       asserted
    ==================================  ===========  ==========================================
 
-The paths from ``rst_n`` to these outputs and to its synchronizers are bounded
-by 1.111 ns. ``apb_irq`` also falls within 3 ``pclk`` cycles after a core reset
-clears the flags behind it. The effect of each reset alone is given in the
-Lusk-TDU Interface Specification, section 8.
+The paths from ``rst_n`` and ``presetn`` to these outputs and to their
+synchronizers are bounded by 1.111 ns, counted from the reset's arrival at its
+pin. For ``rst_n`` the bound also holds the ready outputs' outside budgets of
+Table 8, so ``binP_ready`` and ``engE_ready`` are 0 at their pins within
+711 ps and 561 ps, and at the binner and the engines within 1.111 ns.
+
+The APB outputs' outside budget of 4 ns is longer than the bound, so for
+``presetn`` the bound ends at the APB output pins. The constraints place it in
+one ``pclk`` cycle, timing ``presetn`` as if it arrived 4,859 ps after the
+clock edge. Of the 10 ns cycle, 1.111 ns then remain from pin to pin, ahead of
+the 30 ps setup uncertainty and the 4 ns outside budget. The APB outputs are
+therefore 0 at the APB master within 5.111 ns after ``presetn`` reaches its
+pin, and the chip needs no relation between ``presetn`` and ``pclk``. The
+bound to the APB reset synchronizer starts at the pin, as for ``rst_n``.
+
+``apb_irq`` also falls within 3 ``pclk`` cycles after a core reset clears the
+flags behind it. The effect of each reset alone is given in the Lusk-TDU
+Interface Specification, section 8.
 
 4. Engine obligations
 =====================
@@ -290,6 +304,8 @@ revisions. The chip must meet them at the pins, counted as in section 3.1.
    Engine requests, retires, credits    500 ps
    Engine references and ready          550 ps
    APB, both directions                 4 ns of 10 ns on ``pclk``
+   ``rst_n``, ``presetn``               none, the bounds of section 3.2
+                                        start at the pin
    Scan ports in ``func``               as the core ports (setup from
                                         ``scan_in`` not timed)
    All ports in scan shift              4 ns of 10 ns

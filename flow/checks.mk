@@ -11,7 +11,7 @@
 .PHONY: checks checks-bad check-clock-slew check-clock-slew-bad check-xprop check-xprop-bad \
         check-scan-shift check-scan-shift-bad check-scan-false-path check-scan-false-path-bad \
         check-targets check-targets-bad \
-        check-flat-timing check-flat-timing-bad
+        check-flat-timing check-flat-timing-bad check-reset-bound check-reset-bound-bad
 
 CHECK_OUT      = build/checks/$(DESIGN)
 CHECK_DB      ?= $(OUT)/7_final.odb
@@ -45,7 +45,7 @@ endef
 # Every check runs, whatever the ones before it found. Flat timing runs
 # before the targets, which take the top's clock skew from its logs.
 CHECK_ORDER := check-clock-slew check-xprop check-scan-shift \
-               $(if $(filter lusk_tdu,$(DESIGN)),check-scan-false-path) check-flat-timing check-targets
+               $(if $(filter lusk_tdu,$(DESIGN)),check-scan-false-path check-reset-bound) check-flat-timing check-targets
 
 checks checks-bad:
 	@failed=""; \
@@ -140,6 +140,36 @@ check-scan-false-path-bad:
 	@grep -qF "load chain0_flop1/D " $(CHECK_OUT)/bad/scan_false_path.log && \
 	  grep -qF "SE of chain1_flop0 is tied" $(CHECK_OUT)/bad/scan_false_path.log || \
 	  { echo "$@: the D pin load and the tied SE are not both named"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Reset paths bounded from the pin, top
+# ----------------------------------------------------------------------
+
+RESET_BOUND = timeout 1800 openroad -no_init -threads 2 -exit scripts/check_reset_bound.tcl
+
+check-reset-bound:
+	@mkdir -p $(CHECK_OUT)
+	env $(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNERS="$(CHECK_CORNERS)" \
+	  CHECK_ESTIMATE=$(CHECK_ESTIMATE) CHECK_SDC=constraints/$(CHECK_SDC_STEM)_func.sdc \
+	  $(RESET_BOUND) 2>&1 | tee $(CHECK_OUT)/reset_bound.log | grep -E '^(PASS|FAIL|NOTE|CHECK)'
+	@tail -1 $(CHECK_OUT)/reset_bound.log | grep -qx 'CHECK PASS'
+
+# A small netlist with the top's ports, its APB reset bounded at the
+# synchronizer only, must fail at the APB outputs. The same netlist must
+# pass with the top's own SDC.
+RESET_BOUND_CASE = DESIGN=reset_bound OUT=$(CHECK_OUT)/bad/reset_bound VT_LIST="$(VT_LIST)" MACROS= BLOCKS= \
+  BLOCK_VIEWS= CHECK_VERILOG=tests/cases/reset_bound.v CHECK_TOP=reset_bound CHECK_CORNERS=SS CHECK_ESTIMATE=1
+RESET_BOUND_ITEMS := $(addprefix reset_bound/presetn/,apb_ready apb_slverr apb_irq apb_rdata[0] apb_rdata[31])
+
+check-reset-bound-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	-env $(RESET_BOUND_CASE) CHECK_SDC=tests/cases/reset_bound_old.sdc $(RESET_BOUND) > $(CHECK_OUT)/bad/reset_bound.log 2>&1
+	$(call expect_failure,$@,$(CHECK_OUT)/bad/reset_bound.log,$(RESET_BOUND_ITEMS))
+	-env $(RESET_BOUND_CASE) CHECK_SDC=constraints/$(CHECK_SDC_STEM)_func.sdc $(RESET_BOUND) \
+	  > $(CHECK_OUT)/bad/reset_bound_top_sdc.log 2>&1
+	@tail -1 $(CHECK_OUT)/bad/reset_bound_top_sdc.log | grep -qx 'CHECK PASS' || \
+	  { echo "$@: the top's SDC fails on the same netlist, log $(CHECK_OUT)/bad/reset_bound_top_sdc.log"; exit 1; }
+	@echo "$@: the top's SDC passes on the same netlist"
 
 # ----------------------------------------------------------------------
 # Targets of the specification that sign-off does not measure
