@@ -111,7 +111,9 @@ holds them in its queue, untouched, until the drain of the previous batch has
 been announced and every tile that the slice owns in that batch has been
 closed. Before the first drain after ``rst_n`` there is no wait.
 
-A record with a tile number from 512 to 4094 is dropped. It sets
+A record with a tile number from 512 to 4094 is dropped when it reaches the
+head of the link's input buffer, in link order, so behind a record that waits
+for a full slice queue it is counted only once the link moves on. It sets
 ``ERROR.tile_range`` and adds one to ``RANGE_COUNT``.
 
 3.3 Stamps
@@ -209,8 +211,8 @@ ready. Otherwise it gets the next tile of the victim, the slice with the most
 entries not yet granted among those with a tile ready, as seen one cycle
 earlier. Among slices with equal counts the lower slice number is the victim.
 When the victim's ready tile was granted in that earlier cycle, no tile is
-granted to that engine in this cycle. Another engine may be granted in that
-cycle instead.
+granted to that engine in this cycle. The search goes on to the next engine in
+round-robin order.
 
 Each slice makes its non-empty tiles ready one at a time, in ascending tile
 number among the tiles that it owns. A slice's tiles are therefore granted in
@@ -280,8 +282,9 @@ resource, or states that the order is free.
    ===========================================  =============================================
    Two or more engines can be served in one     One is granted, round robin from the engine
    cycle, for the same slice's tile or not      above the last granted. The others wait.
-   Engine's victim lost its tile to a grant in  No grant to that engine in this cycle. Another
-   the previous cycle                           engine may be granted.
+   Engine's victim lost its tile to a grant in  No grant to that engine in this cycle. The
+   the previous cycle                           search goes on to the next engine in
+                                                round-robin order.
    Retire and request of one engine in one      The retire applies first, so the request is
    cycle                                        taken even with four tiles outstanding.
    Stray retire and request in one cycle        The retire is ignored and flagged, the request
@@ -446,7 +449,8 @@ time a link takes up to eight records per slice queue and two more in its own
 input buffer, and then stalls until binning starts.
 
 The APB side keeps running. An access in progress is held with ``apb_ready``
-at 0 while the core is in reset and then completes on the reset values. If the
+at 0 while the core is in reset and then completes on the reset values (a read
+of ``STATUS`` returns 0x00000000, because ``idle`` is still 0). If the
 core performed it before the reset, it completes with the value read then,
 and its write is undone by the reset. Either outcome is legal, and an access
 is never performed twice. ``apb_irq`` falls within 3 ``pclk`` cycles after the

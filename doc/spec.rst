@@ -121,8 +121,8 @@ A slice contains the units in Table 4.
    ``tdu_bin_writer``           one append path per pipe, four open headers
                                 per pipe, block allocation, header write-back
    ``tdu_free_list``            128 links of 7 bits in flip-flops holding the
-                                free list and every chain, one allocation and
-                                one free per cycle
+                                free list and every chain, up to two
+                                allocations or one free per cycle
    ``tdu_tile_reader``          next-tile search, closed-tile vector, four read
                                 contexts, bank and header arbitration,
                                 stamp-order merge, block freeing
@@ -139,8 +139,87 @@ section 2.6 holds the next batch's records until the slice's drain is complete.
 The SRAMs are therefore shared by time. A drain flag, set when a drain is
 announced and cleared when every tile of the slice's non-empty vector is
 closed, gives the banks and the header SRAM to the reader. Otherwise the writer
-owns them. The free list's single link read port is shared the same way,
-serving allocations while binning and the chain walk while draining.
+owns them. The free list's link read port is shared the same way, serving
+allocations while binning and the chain walk while draining. A second read of
+the link table, behind the first, gives the new head when both pipes take a
+block in one cycle.
+
+Table 5 lists the ports of ``tdu_slice`` in groups. Directions are seen from
+the slice. P is a pipe (0 or 1) and p an engine port (0 to 7). The first row
+of each group gives the rule that holds for the whole group.
+
+.. table:: Table 5. Slice ports
+
+   ======================  ===  =====  ======================================================
+   Port                    Dir  Width  Function
+   ======================  ===  =====  ======================================================
+   *Clock and reset*                   Every register and SRAM of the slice runs on ``clk``,
+                                       and ``rst_n`` resets the slice synchronously (section
+                                       3.3).
+   ``clk``                 in   1      core clock
+   ``rst_n``               in   1      core reset, active low, from the top's reset register
+                                       of this slice
+   *Scan*                              Used in ``shift`` only, with both chains shifting on
+                                       ``clk``.
+   ``scan_en``             in   1      scan shift enable, also the test enable of every clock
+                                       gate
+   ``scan_in``             in   2      inputs of slice chains 0 and 1
+   ``scan_out``            out  2      outputs of slice chains 0 and 1
+   *Record link P*                     The top sends a record only while it holds one of the
+                                       queue's 8 credits (8 after ``rst_n``). ``recP_credit``
+                                       pulses once for each record that leaves the queue.
+   ``recP_valid``          in   1      record for this slice's queue
+   ``recP_marker``         in   1      end-of-batch marker, sent to every slice
+   ``recP_local``          in   6      local tile index, ``tile[8:3]``
+   ``recP_pointer``        in   20     primitive pointer
+   ``recP_stamp``          in   12     batch sequence stamp
+   ``recP_credit``         out  1      one queue entry freed
+   *Binning*                           One pulse per batch once both pipes are done, with the
+                                       number of entries stored (dropped entries are not
+                                       counted).
+   ``bin_done``            out  1      batch binned
+   ``bin_entries``         out  12     entries stored in the batch, valid with ``bin_done``
+   *Overflow*                          One pulse per dropped entry.
+   ``overflow``            out  1      entry dropped for lack of a block
+   *Drain*                             One pulse per drain, with the batch's low bit.
+   ``drain_start``         in   1      drain announced
+   ``drain_batch``         in   1      low bit of the batch number, valid with
+                                       ``drain_start``
+   *Tokens*                            A one-cycle pulse per token, with the tile's stored
+                                       entry count and the batch's low bit. The next token
+                                       comes only after a grant has taken this one.
+   ``avail``               out  1      availability token of the pre-opened tile
+   ``avail_count``         out  12     entries of the tile, valid with ``avail``
+   ``avail_batch``         out  1      low bit of the batch number, valid with ``avail``
+   *Grants*                            ``grant`` is a one-cycle pulse. ``grant_seq`` counts
+                                       the grants to that port modulo 4, from 0 after
+                                       ``rst_n``, and ``grant_same`` is 1 when the engine's
+                                       previous grant came from this slice.
+   ``grant``               in   1      this slice's token taken
+   ``grant_port``          in   3      engine port granted, valid with ``grant``
+   ``grant_seq``           in   2      sequence number of the grant on its port
+   ``grant_same``          in   1      engine's previous grant from this slice
+   *Awaited tile*                      Two bits per port, the sequence number of the tile
+                                       that the port runs next.
+   ``port_await_seq``      in   16     bits 2p+1:2p for port p
+   *Port room*                         1 per port while its output queue can take seven more
+                                       references. The slice sends a reference for a port
+                                       only if that port's ``port_room`` was 1 three cycles
+                                       earlier.
+   ``port_room``           in   8      bit p for port p
+   *References*                        At most one reference per cycle. The fields hold their
+                                       last value while ``ref_valid`` is 0.
+   ``ref_valid``           out  1      reference on the fields below
+   ``ref_port``            out  3      engine port of the reference
+   ``ref_first``           out  1      first reference of the tile
+   ``ref_last``            out  1      last reference of the tile
+   ``ref_local``           out  6      local tile index, ``tile[8:3]``
+   ``ref_pointer``         out  20     primitive pointer of the entry
+   ======================  ===  =====  ======================================================
+
+The slice has one parameter, ``PREFETCH_DEPTH``, accepted from 4 to 16. It
+can only be set where the slice is built, because ``lusk_tdu`` instantiates
+its slices without overriding it.
 
 2.3 Binning
 -----------
@@ -161,20 +240,28 @@ from the SRAM, and the record waits about three cycles. At the end of binning
 the ``touched`` vector is exactly the set of non-empty sub-lists, and it is
 cleared when the slice's drain is complete.
 
-Pairs of entries are written to the banks through a two-entry buffer per pipe.
-Each bank takes one write per cycle, pipe 0 first. The header SRAM takes one
-access per cycle. When both pipes want it, they take turns, and a pipe's read
-goes ahead of its own write-back. A block is allocated when a sub-list's count
-reaches 16k+1, the odd entry of a block's first pair. Two pipes that need a
-block in the same cycle are served pipe 0 first, and pipe 1 waits one cycle.
+Pairs of entries are written to the banks through a four-entry buffer per
+pipe. Each bank takes one write per cycle, pipe 0 first. A pair's bank follows
+the sub-list's count, so when both pipes write pairs of all their open
+sub-lists at the same count, eight pairs reach one bank in four cycles. Pipe 1
+then holds four pairs while pipe 0's are written, and neither pipe waits. The
+header SRAM takes one access per cycle. When both pipes want it, they take
+turns, and a pipe's read goes ahead of its own write-back.
+
+A block is allocated when a sub-list's count reaches 16k+1, the odd entry of a
+block's first pair. The free list gives up to two blocks per cycle. Pipe 0
+takes the head of the free list, and pipe 1 takes the block after it when pipe
+0 takes one in the same cycle, or else the head.
 
 At a pipe's marker its open headers are written back, one per cycle, and the
 pipe is done for the batch once its write buffer is empty. When both pipes are
 done, the slice reports the batch as binned with its entry count.
 
 No read context holds blocks while a slice bins, so an append that finds no
-free block is dropped at once and reported as an overflow. The batch drains
-without it.
+free block is dropped at once and reported as an overflow. When both pipes
+find no free block in the same cycle, pipe 0's entry is dropped first and pipe
+1's a cycle later, so that each dropped entry has its own overflow pulse. The
+batch drains without them.
 
 After reset the free list is built by a walk that frees blocks 127 down to 0,
 one per cycle. Records wait in the slice queues for these 128 cycles.
@@ -215,9 +302,9 @@ row R3).
 2.5 Scheduling
 --------------
 
-The top contains the units in Table 5.
+The top contains the units in Table 6.
 
-.. table:: Table 5. Top units
+.. table:: Table 6. Top units
 
    ===========================  ================================================
    Unit                         Function
@@ -267,11 +354,11 @@ batch N (Lusk-TDU Design Review, row R8).
 -----------------------------------------
 
 This specification departs from the Lusk-TDU Architecture Plan in the three
-points of Table 6. Each follows from a failing case in the Lusk-TDU Design
+points of Table 7. Each follows from a failing case in the Lusk-TDU Design
 Review. The first-reference path of section 6.1 is also longer than the
 plan's, within the same limit.
 
-.. table:: Table 6. Departures from the architecture plan
+.. table:: Table 7. Departures from the architecture plan
 
    ==========================  ======================================  =========
    Departure                   Reason                                  Review
@@ -297,11 +384,11 @@ plan's, within the same limit.
 3.1 Clocks and modes
 --------------------
 
-The block has two clocks and two modes, given in Table 7. ``pclk`` is
+The block has two clocks and two modes, given in Table 8. ``pclk`` is
 asynchronous to ``clk``. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` at 1, and every port is held to 4 ns.
 
-.. table:: Table 7. Clocks by mode
+.. table:: Table 8. Clocks by mode
 
    ========  =========  ==========  =============  ============  ==========
    Mode      ``clk``    ``pclk``    ``scan_en``    Setup unc.    Hold unc.
@@ -347,9 +434,9 @@ Specification, section 8.
 ---------------
 
 Clock gating uses ``tdu_clock_gate`` instances, each an ``ICGx1_ASAP7_75t_R``
-with its test enable on ``scan_en``. Table 8 lists the gated groups.
+with its test enable on ``scan_en``. Table 9 lists the gated groups.
 
-.. table:: Table 8. Clock-gated groups
+.. table:: Table 9. Clock-gated groups
 
    ========================  ======================  =============================
    Group                     Level                   Enable
@@ -367,9 +454,9 @@ with its test enable on ``scan_en``. Table 8 lists the gated groups.
 Every flip-flop is on a scan chain except the stages of ``tdu_sync`` and
 ``tdu_reset_sync``. The RTL declares the scan ports and ties ``scan_out`` to 0,
 and the flow swaps in scan flip-flops and stitches the chains. No chain mixes
-clocks. Table 9 gives the chains.
+clocks. Table 10 gives the chains.
 
-.. table:: Table 9. Scan chains
+.. table:: Table 10. Scan chains
 
    ==============  ========================  ==================================
    Top chain       Level                     Contents
@@ -411,13 +498,13 @@ nine slots, horizontal bars that each take one slice die of about 194 by 73 um
 slots B0 to B2 up the right column. The inside corner lies at the east end of
 the channel between A2 and A3 and at the west end of the channel above B2.
 
-Table 10 gives the outline for the estimated slice die of 194.4 by 73.4 um.
+Table 11 gives the outline for the estimated slice die of 194.4 by 73.4 um.
 Channels are 8.1 um between slot rows and the column gap is 11.0 um, each
 rounded up to the row and site grid. The floorplan script derives every figure
 from the slice abstract, so they move with the slice's final size. Coordinates
 are in um from the south-west corner.
 
-.. table:: Table 10. Outline
+.. table:: Table 11. Outline
 
    ==========================  ================  ==============================
    Region                      x                 y
@@ -444,10 +531,10 @@ is about 119 um long and is centred on the slice. The ports are spread evenly
 along the other long side on M5, in data-flow order, so the same abstract
 serves both columns. Slices in A0, A1 and B0 to B2 are placed R0 with their
 ports to the north. Those in A3 to A5 are placed MX with their ports to the
-south, so every slice's ports face the middle of the L. Table 11 gives the
+south, so every slice's ports face the middle of the L. Table 12 gives the
 assignment.
 
-.. table:: Table 11. Slice assignment
+.. table:: Table 12. Slice assignment
 
    =======  =======  ===========  =================================
    Slot     Slice    Orient.      Port side faces
@@ -469,10 +556,10 @@ A2 is the top's own region. The scheduler, crossbar and link receivers sit at
 its east end at the corner. The west engine port registers and the APB logic
 sit at its west end. The south engine port registers sit in a strip at the
 south edge below the column gap. The horizontal channels away from A2 are kept
-for buses and repeaters. Table 12 gives the pin sides. Pins on a horizontal
+for buses and repeaters. Table 13 gives the pin sides. Pins on a horizontal
 edge are on M5 and pins on a vertical edge on M4.
 
-.. table:: Table 12. Pin sides
+.. table:: Table 13. Pin sides
 
    ===================================  ==========================================
    Pins                                 Place
@@ -531,11 +618,11 @@ than the constraints' 0.95: ``write_timing_model`` keeps one arc per output,
 from the latest arrival there, so the view carries no early value, and in run
 20 it gave 230.0 ps from a slice's clock pin to ``bin_entries[2]`` where flat
 timing read 213.7 ps at FF (hold -11.0 ps flat, +4.5 ps by the view).
-Sign-off reads the constraints alone. Table 13 gives the routing pitches, taken from the kit's
+Sign-off reads the constraints alone. Table 14 gives the routing pitches, taken from the kit's
 technology LEF and its track definitions. M2 has seven tracks per 0.270 um row
 rather than the LEF's nominal 45 nm pitch.
 
-.. table:: Table 13. Routing tracks in a channel and in the gap
+.. table:: Table 14. Routing tracks in a channel and in the gap
 
    =====  ==========  ==========  ========  ===========  ========  ===========
    Layer  Direction   Pitch (nm)  In 8.1    8.1 um,      In 11.0   11.0 um,
@@ -561,9 +648,9 @@ sequence numbers, port room, drain announcement and ``scan_en``) and 76 are
 the slice's own (valids, reset, grant, scan data and all 64 outputs). A slice's
 pins are spread evenly along its port side, so its bus grows to all 181
 signals at the end of its channel nearest the corner. A binner link has 46
-signals. Table 14 gives the largest load on each channel and gap segment.
+signals. Table 15 gives the largest load on each channel and gap segment.
 
-.. table:: Table 14. Channel loads
+.. table:: Table 15. Channel loads
 
    =====================  ====================================  =======  ======  =====
    Channel                Carries                               Signals  All     Upper
@@ -589,9 +676,9 @@ M4 and 140 on M6 (69% with both).
 The bus of slice 4 leaves its channel at the east end and crosses A1 on M7
 into A2. The four south engine ports (45 signals each, 180 in all) also cross
 A0 and A1 on M7, and the APB signals cross A5 to A3 on M7 near the west edge.
-Table 15 gives the M7 crossings.
+Table 16 gives the M7 crossings.
 
-.. table:: Table 15. M7 crossings over slices
+.. table:: Table 16. M7 crossings over slices
 
    ==============  =====================================  =======  ===========
    Slice crossed   Carries                                Signals  Width (um)
@@ -622,9 +709,9 @@ sign-off takes as its power sources. The notch has no grid of the block's
 own.
 
 The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
-the levels, because their drops add. Table 16 gives the shares.
+the levels, because their drops add. Table 17 gives the shares.
 
-.. table:: Table 16. IR-drop shares
+.. table:: Table 17. IR-drop shares
 
    ==============  =======  =========  ======================================
    Level           Share    At 0.63 V  Measured by
@@ -643,9 +730,9 @@ enters the top's grid along one line 69 um long. Run 13's grid had its
 nearest M7 straps 1.0 to 1.7 um from that line, an M8 and M9 mesh at 10.8 um
 and bumps on a 36 um checkerboard that ignored the line. Its sign-off read
 20.9 mV on VDD and 21.4 mV on VSS at the line. The grid is therefore sized for
-the line. Table 17 gives the derivation, from the power of run 13's sign-off.
+the line. Table 18 gives the derivation, from the power of run 13's sign-off.
 
-.. table:: Table 17. Top grid derivation
+.. table:: Table 18. Top grid derivation
 
    ======================  ====================================  ===================================
    Item                    Value                                 Basis
@@ -674,9 +761,9 @@ The flow's drop analysis was run on run 13's placement, once with run 13's
 grid and once with this grid built in its place. Each slice drew 33.79 mW and
 every top cell its power from run 13's sign-off. The slice's current was
 drawn once as sign-off draws it and once spread evenly along its M6 pins,
-every 1.08 um. Table 18 gives the worst drop of each kind of node.
+every 1.08 um. Table 19 gives the worst drop of each kind of node.
 
-.. table:: Table 18. Top drop estimate on run 13's placement
+.. table:: Table 19. Top drop estimate on run 13's placement
 
    ==============================  ===============  ===============
    Node                            Run 13's grid    This grid
@@ -713,10 +800,10 @@ through delay cells that hold them back until they are clocked with the
 slices' registers, which lie some 300 ps inside their clock pins (the
 views' internal insertion delay at SS). The 100 ps skew limit applies
 across both levels and is measured on flat timing. The ``pclk`` tree is
-small and serves only the APB logic at the west end of A2. Table 19 lists
+small and serves only the APB logic at the west end of A2. Table 20 lists
 the parts.
 
-.. table:: Table 19. Core clock tree parts
+.. table:: Table 20. Core clock tree parts
 
    =====================  =====================  ================================  =====================
    Part                   Cells                  Place                             Drives
@@ -751,7 +838,7 @@ the parts.
    Each net is drawn from its driver to its loads.
 
 Clock nets route on M4 to M7, and the tree's estimates take the mean of
-those layers' resistance and capacitance. Table 20 gives the slew at a
+those layers' resistance and capacitance. Table 21 gives the slew at a
 repeater's input in a chain of equal repeaters, by layer and spacing, at SS
 on those estimates (``flow/clock_spacing.tcl`` prints it). The limit is
 80 ps at every tree pin, and sign-off holds every register clock pin to
@@ -767,7 +854,7 @@ channels beside the buses and keep to 45 um. The trunk's nets have twice
 the usual spacing, so that the late change's new neighbours couple less
 into them.
 
-.. table:: Table 20. Repeater input slew at SS by spacing (ps)
+.. table:: Table 21. Repeater input slew at SS by spacing (ps)
 
    ===========  ======  ======  ======  ======  ======  ======  ======
    Buffer       Layer   40 um   60 um   80 um   100 um  120 um  140 um
@@ -833,11 +920,11 @@ registers' arrival.
 5.1 Cells and flip-flops
 ------------------------
 
-Table 21 gives the planned sizes. The top-level figure is the sum of eight
+Table 22 gives the planned sizes. The top-level figure is the sum of eight
 slices and the top's own cells. The top's own figure follows its first
 synthesis (run 9), which gave 22,906 cells against a first estimate of 15,000.
 
-.. table:: Table 21. Planned sizes
+.. table:: Table 22. Planned sizes
 
    ==================  =======  ==================================  =============
    Level               Cells    SRAMs                               Macro area
@@ -854,7 +941,7 @@ The top's own flip-flops were estimated at about 4,000 by the same count,
 half of them in the crossbar's output queues (8 ports x 8 entries x 31 bits).
 Run 9's synthesis report gives 22,906 cells, 3,010.6 um2 and 4,360
 flip-flops for the top, flat. The area leaves out the eight clock gates
-(2.1 um2 together), which that report does not price. Table 22 divides the
+(2.1 um2 together), which that report does not price. Table 23 divides the
 top's cells by unit. It comes from a synthesis of the same RTL with the
 flow's synthesis settings in which each instance of ``lusk_tdu`` keeps a
 module of its own (``scripts/unit_cell_counts.tcl`` with run 9's synthesis
@@ -863,7 +950,7 @@ crosses a unit's edge there, so its total is 246 cells above the flat
 netlist's, with the same flip-flops. The crossbar holds 72% of the cells.
 The late-change budget of section 8 follows the planned 23,000.
 
-.. table:: Table 22. Top cells by unit, synthesized with kept units
+.. table:: Table 23. Top cells by unit, synthesized with kept units
 
    ======================  ========================  =======  ========  ==========
    Unit                    Instance                  Cells    Area      Flip-flops
@@ -881,10 +968,10 @@ The late-change budget of section 8 follows the planned 23,000.
    Flat, run 9                                       22,906   3,010.6   4,360
    ======================  ========================  =======  ========  ==========
 
-Table 23 counts a slice's flip-flops from the storage that the design
+Table 24 counts a slice's flip-flops from the storage that the design
 names, at ``PREFETCH_DEPTH`` = 8.
 
-.. table:: Table 23. Slice flip-flop estimate
+.. table:: Table 24. Slice flip-flop estimate
 
    ===========================  ===========  ==========================================
    Group                        Flip-flops   Basis
@@ -916,12 +1003,12 @@ workload and random runs at the chosen depth give the figures.
 Utilization is the area of standard cells and macros over the core area, as
 the flow's area report gives it. The slice floorplan script sizes the core
 from the synthesized area at 54%, in the slot's 190:70 shape, and adds a
-2.16 um margin on every side. Table 24 estimates the result with the scan
+2.16 um margin on every side. Table 25 estimates the result with the scan
 flip-flop ``SDFHx1_ASAP7_75t_R`` (0.365 um2) and an average of 0.10 um2 for
 the other cells. These are estimates until the slice's first synthesis gives
 its area.
 
-.. table:: Table 24. Slice size estimate
+.. table:: Table 25. Slice size estimate
 
    ===================================  ======================
    Item                                 Value
@@ -944,10 +1031,10 @@ The rest of the core holds the standard cells.
 6.1 First-reference path
 ------------------------
 
-Table 25 gives the first-reference path, from a request at an engine port to
+Table 26 gives the first-reference path, from a request at an engine port to
 its first reference at the same port, with no contention.
 
-.. table:: Table 25. First-reference path
+.. table:: Table 26. First-reference path
 
    =======  ===============================================
    Cycle    Register
@@ -979,10 +1066,10 @@ registered a cycle ahead to keep it out of that loop.
 6.2 Path budgets
 ----------------
 
-Table 26 gives the budget of each class of path at SS in ``func``. The clock
+Table 27 gives the budget of each class of path at SS in ``func``. The clock
 period is 1,111 ps and the setup uncertainty 30 ps.
 
-.. table:: Table 26. Path budgets
+.. table:: Table 27. Path budgets
 
    ===============================  ==================  ======================
    Path                             Fixed part          Left for logic and wire
@@ -1022,9 +1109,9 @@ the share.
 
 The SRAM power is added to the power that the workload run's activity gives,
 at the specification's fixed figures, because the macro views carry no usable
-power model. Table 27 gives them.
+power model. Table 28 gives them.
 
-.. table:: Table 27. SRAM power
+.. table:: Table 28. SRAM power
 
    =====================  ==========  ============  ===============
    Macro                  Per macro   Per slice     All 8 slices
@@ -1044,9 +1131,9 @@ After netlist freeze the hold uncertainty rises to 10 ps and the data-net
 transition limit falls to 110 ps. Both revisions are delivered. The change is
 an ECO on the routed slice and top. Floorplan, pins, macros and the clock tree
 stay frozen, and the result is proved equivalent to the frozen RTL and signed
-off at the same setup target. Table 28 gives its budget.
+off at the same setup target. Table 29 gives its budget.
 
-.. table:: Table 28. Late-change budget
+.. table:: Table 29. Late-change budget
 
    ============================  =================  =================
    Limit                         ``tdu_slice``      ``lusk_tdu``
@@ -1084,10 +1171,10 @@ run r5's ECO) and 912 in the top (2.54%, run 22's ECO revision 2).
 -------------------
 
 Two Murphi models, run by ``make model`` outside CI, were written before the
-RTL of the units they cover. Table 29 lists them. Each has broken variants
+RTL of the units they cover. Table 30 lists them. Each has broken variants
 that the checker must refute, which shows that its properties can fail.
 
-.. table:: Table 29. Protocol models
+.. table:: Table 30. Protocol models
 
    ======================  ===========================================  ===================================
    Model                   Scope and checks                             Broken variants
@@ -1121,9 +1208,9 @@ cycle, and scripted record streams whose arrival times are free.
 
 The self-checking testbench ``lusk_tdu_tb`` drives both binner links, eight
 engine models and the APB port, and compares every reference and register
-read with the reference model ``tdu_ref_model``. Table 30 lists its runs.
+read with the reference model ``tdu_ref_model``. Table 31 lists its runs.
 
-.. table:: Table 30. Bench runs
+.. table:: Table 31. Bench runs
 
    =====================  ==========================================================
    Run                    Content
@@ -1151,11 +1238,11 @@ Sign-off's ``mutants`` item draws 30 mutants over all logic and 20 in control
 logic at each level, and the bench must catch 26 and 14 of them. A mutant of
 the slice level is placed in all eight slices, one of the top level in a single
 slice. The cases that ``dwell`` and ``engine`` gained kill four of the
-survivors that the item left at commit ``28c9202``. Table 31 gives the counts
+survivors that the item left at commit ``28c9202``. Table 32 gives the counts
 of the sign-off ``mutants`` item at commit ``28c9202`` and at commit
-``d0dc5f1``, whose runs also gave the failures quoted in Table 32.
+``d0dc5f1``, whose runs also gave the failures quoted in Table 33.
 
-.. table:: Table 31. Mutants caught
+.. table:: Table 32. Mutants caught
 
    ==============  ==========  ===============  ===============
    Level           Draw        ``28c9202``      ``d0dc5f1``
@@ -1166,7 +1253,7 @@ of the sign-off ``mutants`` item at commit ``28c9202`` and at commit
    ``lusk_tdu``    control     15 of 20         16 of 20
    ==============  ==========  ===============  ===============
 
-Table 32 lists each survivor at commit ``28c9202`` by the place that sign-off
+Table 33 lists each survivor at commit ``28c9202`` by the place that sign-off
 gives, with the run that now fails on it or the reason it changes no output.
 The other ten change no output of ``lusk_tdu``. ``make mutant-proofs`` proves
 this for seven of them with SBY, each on its unit alone by k-induction on z3. Each proof keeps a copy of the register as the mutant writes
@@ -1180,7 +1267,7 @@ slice bins and drains at once or reads a bin word written during a reset, which
 the top rules out and a proof of one unit cannot. Each target fails on its bad
 input, the mutant of ``tdu_bin_writer`` line 505 that ``dwell`` kills.
 
-.. table:: Table 32. Mutant survivors at commit ``28c9202``
+.. table:: Table 33. Mutant survivors at commit ``28c9202``
 
    ===================  ===========  ==============================  ===================================
    Place                Level        Change                          Killed by, or equivalent because
@@ -1222,7 +1309,21 @@ input, the mutant of ``tdu_bin_writer`` line 505 that ``dwell`` kills.
 9.3 RTL freeze
 --------------
 
-The RTL is frozen at commit ``30929fe``, the last RTL change, which gave each
-slice's reset register a flop of its own. Later RTL changes need a reason from
-a report, a review finding or a failing test, and each is listed in this
-section with that reason.
+The RTL is frozen at commit ``5f56e90``. RTL changes need a reason from a
+report, a review finding or a failing test, and Table 34 lists each change
+after the first freeze (commit ``30929fe``) with its reason.
+
+.. table:: Table 34. RTL changes after the first freeze
+
+   ===========  ================================  ==========================================
+   Commit       Change                            Reason
+   ===========  ================================  ==========================================
+   ``5f56e90``  Two block allocations per cycle,  ``+test=block_rate``: both pipes on four
+                four pair entries per pipe in     tiles of one slice from cycle 0 held
+                ``tdu_bin_writer``                ``bin1_ready`` at 0 for 2 cycles, below
+                                                  one record per pipe per cycle
+   ``5f56e90``  ``STATUS.idle`` held at 0 for a   ``+test=status_idle``: ``idle`` read 1
+                batch whose markers have left     after both markers of a batch were taken
+                the links                         and before its drain started
+   ===========  ================================  ==========================================
+
