@@ -9,8 +9,10 @@ The architecture went through two design reviews against the requirements, each
 working concrete cases through it. Every finding came with a failing case and
 is fixed in the Lusk-TDU Specification. Table 1 lists them with the run that
 covers each. Bench runs are named by their ``+test`` argument. Rows R1 to R7
-come from the first review, R8 to R10 from the second, and M1 to M6 from
-the protocol models (section 9 of the Lusk-TDU Specification).
+come from the first review, R8 to R10 from the second, M1 to M6 from
+the protocol models (section 9 of the Lusk-TDU Specification), and R11 to R13
+from directed cases worked against the interface and the constraints after
+release 1.1.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -169,6 +171,44 @@ the protocol models (section 9 of the Lusk-TDU Specification).
      - An append that finds no free block is dropped at once, counted and
        flagged.
      - ``+test=errors`` (overflow).
+   * - R11
+     - Both pipes send to tiles 81, 89, 96 and 104 (slice 3) in turn from
+       cycle 0. In cycles 4 to 7 both need their sub-lists' first blocks,
+       and the free list gave one block per cycle, pipe 0 first. The eight
+       first pairs also reach one bank in four cycles, more than the two
+       two-entry pair buffers hold. Pipe 1 lost cycles that it never
+       regains, and ``bin1_ready`` fell for 2 cycles, below one record per
+       pipe per cycle.
+     - Serious
+     - The free list gives up to two blocks per cycle (the head and the
+       block after it), and each pipe's pair buffer holds four entries
+       (Lusk-TDU Specification, section 2.3).
+     - ``+test=block_rate`` (both ready outputs 1 in every cycle).
+       ``bin_stall_cycles`` of ``+test=workload``.
+   * - R12
+     - Once both markers of a batch have left the links and the slice
+       queues, nothing kept ``idle`` at 0 until the slices had written back
+       their open headers and reported the batch binned. With 32 tiles of
+       one to three records each, a ``STATUS`` read that started 6.9 to
+       15.5 cycles after the second marker returned 0x00000204 (``idle`` 1)
+       with the batch about to drain.
+     - Moderate
+     - The top counts the markers sent to the slices per pipe, less the
+       drains started, and ``idle`` stays 0 while both counts are above 0.
+     - ``+test=status_idle``.
+   * - R13
+     - The constraints bounded ``presetn`` only to its synchronizer. Its
+       path through the APB reset gate to ``apb_ready``, ``apb_slverr``,
+       ``apb_rdata`` and ``apb_irq`` was timed as a ``pclk`` input at
+       500 ps against the 4 ns output budget, about 5.5 ns inside the
+       block, where the specification bounds it by 1.111 ns.
+     - Moderate
+     - ``presetn`` is timed against ``pclk`` so that 1.111 ns remain from
+       pin to pin ahead of the 4 ns outside budget, and a virtual clock
+       launches it at its pin for the synchronizer's bound (Lusk-TDU
+       Integration Notes, section 3.2).
+     - ``make check-reset-bound`` on both top revisions, and sign-off's
+       timing. ``make check-reset-bound-bad`` fails on the former lines.
 
 
 2. Noted without a fault

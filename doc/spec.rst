@@ -1231,6 +1231,10 @@ read with the reference model ``tdu_ref_model``. Table 31 lists its runs.
    ``apb``                Every register, write-1-to-clear, unmapped addresses, irq
    ``reset_core``         ``rst_n`` alone in mid traffic and during crossings (R5, R9)
    ``reset_apb``          ``presetn`` alone, both resets together, random start
+   ``block_rate``         Both pipes on four tiles of one slice from cycle 0, both
+                          needing blocks in the same cycles, ready held at 1 (R11)
+   ``status_idle``        ``STATUS`` read between a batch's markers and the end of
+                          its drain, at 18 clock phases, ``idle`` 0 (R12)
    ``random``             Random traffic over several batches
    =====================  ==========================================================
 

@@ -241,6 +241,11 @@ module lusk_tdu_tb;
   int          stall_run     [2];
   int          longest_stall [2];
   bit          require_ready;
+  bit          watch_ready;
+  bit          watch_open;
+  int          ready_low     [2];
+  longint      first_low     [2];
+  realtime     marker_time   [2];
 
   always @(posedge clk) begin
     bit stalled;
@@ -254,6 +259,8 @@ module lusk_tdu_tb;
         u_model.bin(p, bin_data[p]);
         void'(pipe_queue[p].pop_front());
         pipe_accepted[p]++;
+        if (bin_data[p][43:32] == 12'hFFF)
+          marker_time[p] = $realtime;
       end else if (bin_valid[p]) begin
         stalled = 1;
       end
@@ -268,6 +275,15 @@ module lusk_tdu_tb;
 
       if (require_ready && !bin_ready[p])
         fail($sformatf("bin%0d_ready low where binning must not stall", p));
+
+      // ready counted on both links from the first record offered
+      if (watch_ready && (bin_valid[0] || bin_valid[1]))
+        watch_open = 1;
+      if (watch_open && !bin_ready[p]) begin
+        if (ready_low[p] == 0)
+          first_low[p] = pipe_accepted[p];
+        ready_low[p]++;
+      end
 
       // next record; valid stays up until the record is taken
       if (bin_valid[p] && !bin_ready[p] && pipe_queue[p].size() > 0) begin
@@ -486,6 +502,8 @@ module lusk_tdu_tb;
   logic [31:0] apb_answer_data;
   bit          apb_answer_error;
   longint      apb_answer_pcycle;
+  realtime     apb_answer_time;
+  realtime     setup_time;
   longint      apb_last_end;
   longint      reset_seen_pcycle;
   longint      setup_edge;
@@ -505,6 +523,7 @@ module lusk_tdu_tb;
       apb_answer_data = apb_rdata;
       apb_answer_error = apb_slverr;
       apb_answer_pcycle = pcycle;
+      apb_answer_time = $realtime;
     end
     if (!presetn || !rst_n)
       reset_seen_pcycle = pcycle;
@@ -538,6 +557,7 @@ module lusk_tdu_tb;
       irq_hold++;
     @(negedge pclk);
     setup_edge   = pcycle + 1;
+    setup_time   = $realtime + PCLK_NS / 2.0;
     apb_answered = 0;
     apb_sel      = 1;
     apb_enable   = 0;
@@ -1982,6 +2002,160 @@ module lusk_tdu_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // block_rate: both pipes start blocks in the same cycles
+  // ----------------------------------------------------------------------
+  // Each pipe feeds tiles 81, 89, 96 and 104 (slice 3, local 10 to 13) a record at a time, so
+  // in cycles 4 to 7 both pipes append the second entry of all four sub-lists, and each of
+  // those entries takes a new block.
+  task automatic test_block_rate();
+    longint taken [2];
+
+    reset_start();
+    engines_default();
+
+    for (int k = 0; k < 16; k++)
+      for (int t = 0; t < 4; t++) begin
+        queue_record(0, tile_in_slice(3, 10 + t), 2 * k);
+        queue_record(1, tile_in_slice(3, 10 + t), 2 * k + (k % 2));
+      end
+    queue_marker(0);
+    queue_marker(1);
+
+    // both links offer a record in every cycle until the markers are taken
+    for (int p = 0; p < 2; p++) begin
+      taken[p] = pipe_accepted[p];
+      ready_low[p] = 0;
+    end
+    watch_ready = 1;
+    wait_pipes(400);
+    watch_ready = 0;
+    watch_open = 0;
+    $display("block_rate: bin0_ready low in %0d cycles, bin1_ready low in %0d cycles", ready_low[0], ready_low[1]);
+    for (int p = 0; p < 2; p++)
+      if (ready_low[p] != 0)
+        fail($sformatf("bin%0d_ready low in %0d cycles, the first after %0d records, while both pipes took blocks",
+                       p, ready_low[p], first_low[p] - taken[p]));
+    if (pipe_accepted[0] - taken[0] != 65 || pipe_accepted[1] - taken[1] != 65)
+      fail("the links did not take 64 records and a marker each, the run does not cover its case");
+
+    // the stored entries, through the drain
+    engines_run();
+    wait_done(3000);
+    for (int t = 0; t < 4; t++)
+      if (u_model.batches[0].expect_pointer[tile_in_slice(3, 10 + t)].size() != 32)
+        fail("a tile of the batch does not hold 32 entries, the run does not cover its case");
+    check_registers();
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // status_idle: STATUS from the markers to the end of the drain
+  // ----------------------------------------------------------------------
+  // Each pipe sends one to three records to each of four tiles in every slice, pipe 1 a cycle
+  // behind pipe 0 and four slices away from it, so the markers are taken in cycles T and T+1.
+  function automatic void queue_status_batch(int pipe);
+    int order;
+    order = 0;
+    for (int i = 0; i < SLICES; i++) begin
+      int slice;
+      slice = pipe == 0 ? i : (i + 4) % SLICES;
+      for (int k = 0; k < 4; k++)
+        for (int r = 0; r <= (slice + k) % 3; r++) begin
+          queue_record(pipe, tile_in_slice(slice, 4 + k), order / 3);
+          order++;
+        end
+    end
+    queue_marker(pipe);
+  endfunction
+
+  // A read is judged only when its start edge is at least 4 cycles after T and it ends before
+  // the engines may retire, so its sample lies in the window whatever the crossing takes.
+  task automatic read_status_idle(input int phase, input realtime marker, input longint refs_before,
+                                  inout int judged);
+    logic [31:0] data;
+    bit          started;
+    real         first;
+    real         last;
+
+    started = u_model.total_refs > refs_before;
+    apb_read(REG_STATUS, data);
+    first = (setup_time - marker) / period_ns;
+    last = (apb_answer_time - marker) / period_ns;
+    $display("status_idle: phase %0d, STATUS 0x%08h read from T+%0.1f to T+%0.1f cycles", phase, data, first, last);
+    if (first < 4.0)
+      return;
+    judged++;
+    if (data[9])
+      fail($sformatf("STATUS 0x%08h from a read between T+%0.1f and T+%0.1f cycles: idle while batch 4 is binned and not drained",
+                     data, first, last));
+    if (data != 32'h004 && data != 32'h104)
+      fail($sformatf("STATUS 0x%08h, expected 0x00000004 before the drain starts or 0x00000104 during it", data));
+    if (started && data != 32'h104)
+      fail($sformatf("STATUS 0x%08h after batch 4's first reference, expected 0x00000104", data));
+  endtask
+
+  // The batch is released at each clk cycle of a pclk period in turn, and in the second nine
+  // runs the reads start a pclk cycle later, so over the 18 runs the first read starts about
+  // once a cycle from T+6 to T+24.
+  task automatic test_status_idle();
+    int judged;
+
+    judged = 0;
+    for (int phase = 0; phase < 18; phase++) begin
+      longint refs_before;
+
+      // rst_n falls between clk edges, so the monitors see it on one side of an edge
+      step();
+      reset_start();
+      engines_default();
+      engines_run();
+
+      // batches 0 to 3, drained, with four requests of each engine pending after them
+      for (int b = 0; b < 4; b++) begin
+        queue_tile(tile_in_slice(2 * b, b), 3);
+        queue_tile(tile_in_slice(2 * b + 1, b), 2);
+        queue_markers();
+      end
+      wait_done(3000);
+      step(20);
+      for (int e = 0; e < ENGINES; e++) begin
+        if (u_model.outstanding[e] != 4 || u_model.held_tile[e].size() != 0)
+          fail($sformatf("engine %0d has not four requests pending, the run does not cover its case", e));
+        engine_ret_pct[e] = 0;
+      end
+
+      // batch 4 at this run's phase
+      @(posedge pclk);
+      step(1 + phase % 9);
+      queue_status_batch(0);
+      step();
+      queue_status_batch(1);
+      wait_pipes(400);
+      if (marker_time[1] - marker_time[0] < 0.5 * period_ns || marker_time[1] - marker_time[0] > 1.5 * period_ns)
+        fail("the markers were not taken in consecutive cycles, the run does not cover its case");
+
+      // reads while no tile can be retired, then the drain ends
+      refs_before = u_model.total_refs;
+      if (phase >= 9)
+        #(PCLK_NS);
+      repeat (3)
+        read_status_idle(phase, marker_time[0], refs_before, judged);
+      if (u_model.drains_done() != 4)
+        fail("batch 4 drained while its tiles were held");
+      for (int e = 0; e < ENGINES; e++)
+        engine_ret_pct[e] = 100;
+      wait_done(3000);
+      step(20);
+      apb_expect(REG_STATUS, model_register(REG_STATUS));
+    end
+    $display("status_idle: %0d reads judged", judged);
+    if (judged != 54)
+      fail("a read started before T+4, the run does not cover its case");
+    check_registers();
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------
   initial begin
@@ -2003,6 +2177,8 @@ module lusk_tdu_tb;
     measure_stall = 0;
     stall_cycles = 0;
     require_ready = 0;
+    watch_ready = 0;
+    watch_open = 0;
     next_pointer = 0;
     batch_stamp = 0;
     irq_uncertain = 0;
@@ -2014,6 +2190,8 @@ module lusk_tdu_tb;
     apb_answer_data = 0;
     apb_answer_error = 0;
     apb_answer_pcycle = 0;
+    apb_answer_time = 0;
+    setup_time = 0;
     apb_last_end = 0;
     reset_seen_pcycle = 0;
     setup_edge = 0;
@@ -2029,6 +2207,9 @@ module lusk_tdu_tb;
       pipe_idle_pct[p] = 0;
       pipe_accepted[p] = 0;
       bin_after_reset[p] = 0;
+      ready_low[p] = 0;
+      first_low[p] = 0;
+      marker_time[p] = 0;
     end
     for (int e = 0; e < ENGINES; e++) begin
       force_req[e] = 0;
@@ -2084,6 +2265,8 @@ module lusk_tdu_tb;
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "random":      test_random();
+      "block_rate":  test_block_rate();
+      "status_idle": test_status_idle();
       default:       fail("unknown +test");
     endcase
   end
