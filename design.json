@@ -65,8 +65,6 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=block_rate",
-      "+test=status_idle",
       "+test=random +seed=1"
     ]
   },

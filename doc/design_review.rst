@@ -183,8 +183,8 @@ release 1.1.
      - The free list gives up to two blocks per cycle (the head and the
        block after it), and each pipe's pair buffer holds four entries
        (Lusk-TDU Specification, section 2.3).
-     - ``+test=block_rate`` (both ready outputs 1 in every cycle).
-       ``bin_stall_cycles`` of ``+test=workload``.
+     - ``+test=dwell``, whose first case has both ready outputs 1 in every
+       cycle. ``bin_stall_cycles`` of ``+test=workload``.
    * - R12
      - Once both markers of a batch have left the links and the slice
        queues, nothing kept ``idle`` at 0 until the slices had written back
@@ -195,7 +195,8 @@ release 1.1.
      - Moderate
      - The top counts the markers sent to the slices per pipe, less the
        drains started, and ``idle`` stays 0 while both counts are above 0.
-     - ``+test=status_idle``.
+     - ``+test=next_batch``, whose first case reads ``STATUS`` at 18 clock
+       phases from the markers to the end of the drain.
    * - R13
      - The constraints bounded ``presetn`` only to its synchronizer. Its
        path through the APB reset gate to ``apb_ready``, ``apb_slverr``,

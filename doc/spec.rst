@@ -1219,11 +1219,15 @@ read with the reference model ``tdu_ref_model``. Table 31 lists its runs.
                           ``drain_refs_per_cycle`` and ``bin_stall_cycles``
    ``latency``            One request with no contention, prints ``first_ref_cycles``
    ``steal_end``          Several engines steal one slice's last tiles (R1, M1)
-   ``dwell``              Both pipes on one tile, the tile-corner pattern, windows of
+   ``dwell``              Both pipes on four tiles of one slice from cycle 0, taking
+                          blocks in the same cycles with ready held at 1 (R11), then
+                          both pipes on one tile, the tile-corner pattern, windows of
                           four sub-lists sliding over a slice, both pipes sharing the
                           header SRAM (R2, R10)
    ``cross_steal``        Crossed steals between two slices (R3, M2)
-   ``next_batch``         Next-batch records at a closed slice, empty slice (R4, R8, M3)
+   ``next_batch``         ``STATUS`` read between a batch's markers and the end of its
+                          drain at 18 clock phases, ``idle`` 0 (R12), then next-batch
+                          records at a closed slice, empty slice (R4, R8, M3)
    ``errors``             Block overflow, out-of-range tiles, markers
    ``engine``             Engine protocol cases, credits and back-pressure (R6),
                           one-entry sub-lists leading the merge in all four read
@@ -1231,10 +1235,6 @@ read with the reference model ``tdu_ref_model``. Table 31 lists its runs.
    ``apb``                Every register, write-1-to-clear, unmapped addresses, irq
    ``reset_core``         ``rst_n`` alone in mid traffic and during crossings (R5, R9)
    ``reset_apb``          ``presetn`` alone, both resets together, random start
-   ``block_rate``         Both pipes on four tiles of one slice from cycle 0, both
-                          needing blocks in the same cycles, ready held at 1 (R11)
-   ``status_idle``        ``STATUS`` read between a batch's markers and the end of
-                          its drain, at 18 clock phases, ``idle`` 0 (R12)
    ``random``             Random traffic over several batches
    =====================  ==========================================================
 
@@ -1322,11 +1322,11 @@ after the first freeze (commit ``30929fe``) with its reason.
    ===========  ================================  ==========================================
    Commit       Change                            Reason
    ===========  ================================  ==========================================
-   ``5f56e90``  Two block allocations per cycle,  ``+test=block_rate``: both pipes on four
+   ``5f56e90``  Two block allocations per cycle,  ``+test=dwell``: both pipes on four
                 four pair entries per pipe in     tiles of one slice from cycle 0 held
                 ``tdu_bin_writer``                ``bin1_ready`` at 0 for 2 cycles, below
                                                   one record per pipe per cycle
-   ``5f56e90``  ``STATUS.idle`` held at 0 for a   ``+test=status_idle``: ``idle`` read 1
+   ``5f56e90``  ``STATUS.idle`` held at 0 for a   ``+test=next_batch``: ``idle`` read 1
                 batch whose markers have left     after both markers of a batch were taken
                 the links                         and before its drain started
    ===========  ================================  ==========================================

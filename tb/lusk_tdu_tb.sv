@@ -2002,12 +2002,12 @@ module lusk_tdu_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // block_rate: both pipes start blocks in the same cycles
+  // block rate: both pipes start blocks in the same cycles, run first in dwell
   // ----------------------------------------------------------------------
   // Each pipe feeds tiles 81, 89, 96 and 104 (slice 3, local 10 to 13) a record at a time, so
   // in cycles 4 to 7 both pipes append the second entry of all four sub-lists, and each of
   // those entries takes a new block.
-  task automatic test_block_rate();
+  task automatic block_rate_case();
     longint taken [2];
 
     reset_start();
@@ -2045,11 +2045,10 @@ module lusk_tdu_tb;
       if (u_model.batches[0].expect_pointer[tile_in_slice(3, 10 + t)].size() != 32)
         fail("a tile of the batch does not hold 32 entries, the run does not cover its case");
     check_registers();
-    finish_run();
   endtask
 
   // ----------------------------------------------------------------------
-  // status_idle: STATUS from the markers to the end of the drain
+  // status idle: STATUS from the markers to the end of the drain, run first in next_batch
   // ----------------------------------------------------------------------
   // Each pipe sends one to three records to each of four tiles in every slice, pipe 1 a cycle
   // behind pipe 0 and four slices away from it, so the markers are taken in cycles T and T+1.
@@ -2097,7 +2096,7 @@ module lusk_tdu_tb;
   // The batch is released at each clk cycle of a pclk period in turn, and in the second nine
   // runs the reads start a pclk cycle later, so over the 18 runs the first read starts about
   // once a cycle from T+6 to T+24.
-  task automatic test_status_idle();
+  task automatic status_idle_case();
     int judged;
 
     judged = 0;
@@ -2152,7 +2151,6 @@ module lusk_tdu_tb;
     if (judged != 54)
       fail("a read started before T+4, the run does not cover its case");
     check_registers();
-    finish_run();
   endtask
 
   // ----------------------------------------------------------------------
@@ -2256,17 +2254,21 @@ module lusk_tdu_tb;
       "workload":    test_workload();
       "latency":     test_latency();
       "steal_end":   test_steal_end();
-      "dwell":       test_dwell();
+      "dwell": begin
+        block_rate_case();
+        test_dwell();
+      end
       "cross_steal": test_cross_steal();
-      "next_batch":  test_next_batch();
+      "next_batch": begin
+        status_idle_case();
+        test_next_batch();
+      end
       "errors":      test_errors();
       "engine":      test_engine();
       "apb":         test_apb();
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "random":      test_random();
-      "block_rate":  test_block_rate();
-      "status_idle": test_status_idle();
       default:       fail("unknown +test");
     endcase
   end
