@@ -43,10 +43,10 @@ mutant-outputs:
 # Each must fail on a mutant that the dwell run kills.
 mutant-proofs-bad:
 	@mkdir -p build/checks
-	@if bash scripts/prove_mutants.sh build/checks/mutant_proofs_bad tests/cases/bin_writer_505.sby \
+	@if bash scripts/prove_mutants.sh build/checks/mutant_proofs_bad tests/cases/bin_writer_538.sby \
 	    > build/checks/mutant_proofs_bad.log 2>&1; then \
 	  echo "$@: the proof passed a mutant that changes the outputs"; exit 1; fi
-	@grep -q "^FAIL bin_writer_505: FAIL " build/checks/mutant_proofs_bad.log || \
+	@grep -q "^FAIL bin_writer_538: FAIL " build/checks/mutant_proofs_bad.log || \
 	  { echo "$@: no counterexample, log build/checks/mutant_proofs_bad.log"; exit 1; }
 	@echo "$@: fails on its bad input, as it must"
 
@@ -55,7 +55,7 @@ mutant-outputs-bad:
 	@if bash scripts/compare_mutant_outputs.sh tests/cases/output_mutant.tsv build/checks/mutant_outputs_bad \
 	    > build/checks/mutant_outputs_bad.log 2>&1; then \
 	  echo "$@: the comparison passed a mutant that changes the outputs"; exit 1; fi
-	@grep -q "^FAIL writer_505: .* differs" build/checks/mutant_outputs_bad.log || \
+	@grep -q "^FAIL writer_538: .* differs" build/checks/mutant_outputs_bad.log || \
 	  { echo "$@: no difference found, log build/checks/mutant_outputs_bad.log"; exit 1; }
 	@echo "$@: fails on its bad input, as it must"
 

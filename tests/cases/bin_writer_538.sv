@@ -1,10 +1,10 @@
 // ----------------------------------------------------------------------
-// bin_writer_505.sv  Mutant that changes the header port order
+// bin_writer_538.sv  Mutant that changes the header port order
 // ----------------------------------------------------------------------
 // Bad input of the mutant proofs: header_turn stuck at 0, tdu_bin_writer.sv
-// line 505, a mutant that the dwell run kills. Its copy below differs from
+// line 538, a mutant that the dwell run kills. Its copy below differs from
 // the RTL's turn where both pipes want the header SRAM, so the proof fails.
-module bin_writer_505 (
+module bin_writer_538 (
   input logic clk,
   input logic rst_n,
   input logic writeback_valid [2],
@@ -39,4 +39,4 @@ module bin_writer_505 (
 
 endmodule
 
-bind tdu_bin_writer bin_writer_505 u_bin_writer_505 (.*);
+bind tdu_bin_writer bin_writer_538 u_bin_writer_538 (.*);

@@ -1,11 +1,11 @@
 // ----------------------------------------------------------------------
-// slice_359.sv  Slice ref_local equal to the mutant's with every reference
+// slice_368.sv  Slice ref_local equal to the mutant's with every reference
 // ----------------------------------------------------------------------
 // Mutant: the enable of the ref_local output register stuck at 1
-// (sign-off's place tdu_slice.sv:359). Its value may then differ from the
+// (sign-off's place tdu_slice.sv:368). Its value may then differ from the
 // RTL's only in cycles without a reference, which the crossbar ignores
 // (tdu_xbar_local.sv).
-module slice_359 (
+module slice_368 (
   input logic       clk,
   input logic       reset_n,
   input logic [5:0] ref_local_next,
@@ -42,4 +42,4 @@ module slice_359 (
 
 endmodule
 
-bind tdu_slice slice_359 u_slice_359 (.*);
+bind tdu_slice slice_368 u_slice_368 (.*);

@@ -1,10 +1,10 @@
 // ----------------------------------------------------------------------
-// bin_writer_260.sv  Landing header read touches a slot already newest
+// bin_writer_270.sv  Landing header read touches a slot already newest
 // ----------------------------------------------------------------------
 // Mutant: the age touch when a header read lands turned off (sign-off's
-// place tdu_bin_writer.sv:260). The touch changes no age while the slot
+// place tdu_bin_writer.sv:270). The touch changes no age while the slot
 // read is already the newest (age 0), so the mutant matches the RTL.
-module bin_writer_260 (
+module bin_writer_270 (
   input logic       clk,
   input logic       rst_n,
   input logic [1:0] mode_bits [2],
@@ -51,7 +51,7 @@ module bin_writer_260 (
 
 endmodule
 
-bind tdu_bin_writer bin_writer_260 u_bin_writer_260 (
+bind tdu_bin_writer bin_writer_270 u_bin_writer_270 (
   .*,
   .mode_bits ('{mode[0], mode[1]})
 );
