@@ -119,7 +119,9 @@ set target [mean_arrival $registers]
 
 # Each SRAM joins the ungated tree net nearby whose arrival, plus about
 # 10 ps for the SRAM's own wire and pin load, is nearest the registers'
-# mean, so that the SRAMs are clocked with the registers.
+# mean, so that the SRAMs are clocked with the registers. A net takes one
+# SRAM at most, because two SRAM clock pins and ten flops on one BUFx8
+# leaf exceed sign-off's clock slew limit of 60 ps at TT.
 set candidates {}
 foreach net $tree_nets {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -145,6 +147,7 @@ foreach iterm $sram_clocks {
   }
   lassign $best net time net_x net_y
   $iterm connect [sta::sta_to_db_net $net]
+  set candidates [lsearch -all -inline -not -exact $candidates $best]
   puts [format "cts: %s/clk on %s, arrival %.1f ps, %.1f um away" [[$iterm getInst] getName] \
     [get_full_name $net] $time [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]]
 }
