@@ -1228,14 +1228,18 @@ read with the reference model ``tdu_ref_model``. Table 31 lists its runs.
    ``next_batch``         ``STATUS`` read between a batch's markers and the end of its
                           drain at 18 clock phases, ``idle`` 0 (R12), then next-batch
                           records at a closed slice, empty slice (R4, R8, M3)
-   ``errors``             Block overflow, out-of-range tiles, markers
+   ``errors``             Block overflow, out-of-range tiles, markers, then both pipes
+                          needing a block in the same cycle with every block taken,
+                          each dropped entry counted
    ``engine``             Engine protocol cases, credits and back-pressure (R6),
                           one-entry sub-lists leading the merge in all four read
                           contexts
    ``apb``                Every register, write-1-to-clear, unmapped addresses, irq
    ``reset_core``         ``rst_n`` alone in mid traffic and during crossings (R5, R9)
    ``reset_apb``          ``presetn`` alone, both resets together, random start
-   ``random``             Random traffic over several batches
+   ``random``             Random traffic over several batches, then eight batches in
+                          which each pipe links every block of four slices into its
+                          chains
    =====================  ==========================================================
 
 Sign-off's ``mutants`` item draws 30 mutants over all logic and 20 in control

@@ -1441,6 +1441,7 @@ module lusk_tdu_tb;
     for (int kind = 0; kind < 5; kind++)
       write_count(kind, 0);
     check_registers();
+    overflow_pair_case();
     finish_run();
   endtask
 
@@ -1998,6 +1999,7 @@ module lusk_tdu_tb;
     pipe_idle_pct[1] = 0;
     step(100);
     check_registers();
+    chain_link_case();
     finish_run();
   endtask
 
@@ -2150,6 +2152,83 @@ module lusk_tdu_tb;
     $display("status_idle: %0d reads judged", judged);
     if (judged != 54)
       fail("a read started before T+4, the run does not cover its case");
+    check_registers();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // overflow pairs: both pipes drop in one cycle, run last in errors
+  // ----------------------------------------------------------------------
+  // Every slice fills its 128 blocks from both pipes and keeps tile 0 at one entry of each
+  // pipe. With the free lists empty, both pipes then send four rounds of tile 0 records to
+  // every slice in step. From the second round, once both headers are loaded again, both
+  // pipes need a block in the same cycle, and each dropped entry must still be counted.
+  task automatic overflow_pair_case();
+    int drops;
+
+    irq_uncertain = 1;
+    drops = u_model.sum_overflow_drops();
+
+    // 2 two-block and 124 one-block sub-lists a slice
+    for (int l = 0; l < 64; l++)
+      for (int s = 0; s < SLICES; s++) begin
+        queue_tile(tile_in_slice(s, l), l == 0 ? 1 : l == 1 ? 18 : 2, 1);
+        queue_tile(tile_in_slice(s, l), l == 0 ? 1 : l == 1 ? 18 : 2, 2);
+      end
+    wait_pipes(3000);
+    step(100);
+    u_model.appends_settled();
+
+    // both pipes in step, one record a slice a cycle
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < SLICES; s++) begin
+        queue_record(0, tile_in_slice(s, 0), new_stamp());
+        queue_record(1, tile_in_slice(s, 0), new_stamp());
+      end
+    queue_markers();
+    wait_done(6000);
+    step(200);
+    irq_uncertain = 0;
+    step(100);
+    if (u_model.sum_overflow_drops() - drops != 64)
+      fail($sformatf("the model predicts %0d dropped entries, the case needs 64", u_model.sum_overflow_drops() - drops));
+    check_registers();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // chain links: every block a non-last block of each pipe, run last in random
+  // ----------------------------------------------------------------------
+  // In each batch one pipe fills all 128 blocks of a slice with two sub-lists fed in turn, so
+  // every block but the two chain ends gets a link that differs from its free-list link. Those
+  // ends are the last two blocks of the free list, which the drain before freed first and so
+  // were no chain end in it, and two such batches of one pipe make every block a non-last block
+  // of that pipe.
+  task automatic chain_link_case();
+    int drops;
+
+    engines_default();
+    engines_run();
+    drops = u_model.sum_overflow_drops();
+
+    // Slices 0 and 1 bin in even batches, slices 2 and 3 in odd ones, so one pair bins
+    // while the other drains. Each slice is filled twice by one pipe, then twice by the other.
+    for (int batch = 0; batch < 8; batch++) begin
+      int slice;
+      int pipe;
+      slice = 2 * (batch % 2);
+      pipe = batch < 4 ? 0 : 1;
+
+      // 1010 entries take 64 blocks
+      for (int i = 0; i < 1010; i++)
+        for (int k = 0; k < 2; k++) begin
+          queue_record(pipe, tile_in_slice(slice, 20 + 21 * k), new_stamp());
+          queue_record(1 - pipe, tile_in_slice(slice + 1, 20 + 21 * k), new_stamp());
+        end
+      queue_markers();
+    end
+    wait_done(30000);
+    step(100);
+    if (u_model.sum_overflow_drops() != drops)
+      fail("an entry was dropped, the run does not cover its case");
     check_registers();
   endtask
 

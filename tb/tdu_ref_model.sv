@@ -25,6 +25,7 @@ module tdu_ref_model;
     int          retired_count;
     int          blocks_used [SLICES];
     bit          slice_pipe  [SLICES][2];
+    bit          slice_full  [SLICES];
     int          overflow_count;
 
     function new();
@@ -41,6 +42,7 @@ module tdu_ref_model;
         blocks_used[s] = 0;
         slice_pipe[s][0] = 0;
         slice_pipe[s][1] = 0;
+        slice_full[s] = 0;
       end
     endfunction
 
@@ -215,7 +217,7 @@ module tdu_ref_model;
     count = batch.sub_pointer[tile][pipe].size();
     if (count % BLOCK_SIZE == 1) begin
       if (batch.blocks_used[slice] == BLOCKS) begin
-        if (batch.slice_pipe[slice][1 - pipe])
+        if (batch.slice_pipe[slice][1 - pipe] && !batch.slice_full[slice])
           fail($sformatf("overflow in slice %0d fed by both pipes has no fixed outcome", slice));
         batch.overflow_count++;
         overflow_drops[slice]++;
@@ -228,12 +230,14 @@ module tdu_ref_model;
   endfunction
 
   // The bench has waited until every record taken so far is appended in its slice, so
-  // only later records can meet at a slice's last free block.
+  // only later records can meet at a slice's last free block. A slice that is already full
+  // drops every later entry that needs a block, whichever pipe sends it.
   function automatic void appends_settled();
     foreach (batches[number])
       for (int s = 0; s < SLICES; s++) begin
         batches[number].slice_pipe[s][0] = 0;
         batches[number].slice_pipe[s][1] = 0;
+        batches[number].slice_full[s] = batches[number].blocks_used[s] == BLOCKS;
       end
   endfunction
 
