@@ -1245,56 +1245,54 @@ read with the reference model ``tdu_ref_model``. Table 31 lists its runs.
 Sign-off's ``mutants`` item draws 30 mutants over all logic and 20 in control
 logic at each level, and the bench must catch 26 and 14 of them. A mutant of
 the slice level is placed in all eight slices, one of the top level in a single
-slice. The cases that ``dwell`` and ``engine`` gained kill four of the
-survivors that the item left at commit ``28c9202``. Table 32 gives the counts
-of the sign-off ``mutants`` item at commit ``28c9202`` and at commit
-``d0dc5f1``, whose runs also gave the failures quoted in Table 33.
+slice. Table 32 gives the counts of the item on the RTL of commit ``5f56e90``
+with the bench of commit ``924604b``, which left four survivors at the slice
+that the cases at the end of ``random`` and ``errors`` now kill, and with the
+bench of commit ``71d9ebb``.
 
 .. table:: Table 32. Mutants caught
 
    ==============  ==========  ===============  ===============
-   Level           Draw        ``28c9202``      ``d0dc5f1``
+   Level           Draw        ``924604b``      ``71d9ebb``
    ==============  ==========  ===============  ===============
-   ``tdu_slice``   all logic   26 of 30         27 of 30
-   ``tdu_slice``   control     17 of 20         18 of 20
-   ``lusk_tdu``    all logic   28 of 30         29 of 30
-   ``lusk_tdu``    control     15 of 20         16 of 20
+   ``tdu_slice``   all logic   28 of 30         29 of 30
+   ``tdu_slice``   control     15 of 20         18 of 20
+   ``lusk_tdu``    all logic   29 of 30         29 of 30
+   ``lusk_tdu``    control     16 of 20         16 of 20
    ==============  ==========  ===============  ===============
 
-Table 33 lists each survivor at commit ``28c9202`` by the place that sign-off
-gives, with the run that now fails on it or the reason it changes no output.
-The other ten change no output of ``lusk_tdu``. ``make mutant-proofs`` proves
-this for seven of them with SBY, each on its unit alone by k-induction on z3. Each proof keeps a copy of the register as the mutant writes
-it, or the mutant's next value, and shows that it equals the RTL's wherever the
-RTL reads that register. ``make mutant-outputs`` builds the bench on the RTL
-and on each mutated copy of the RTL, in every slice, and compares every output
-of ``lusk_tdu`` in every cycle. It covers the twelve runs and three more seeds
-of ``random``, each from all-zero and all-one start values. The three mutants
-marked as compared rest on that comparison alone. They would show only where a
-slice bins and drains at once or reads a bin word written during a reset, which
-the top rules out and a proof of one unit cannot. Each target fails on its bad
-input, the mutant of ``tdu_bin_writer`` line 505 that ``dwell`` kills.
+Table 33 lists each survivor of the bench of commit ``924604b`` by the place
+that sign-off gives, with the run that now fails on it or the reason it changes
+no output. ``make mutant-proofs`` proves this for seven of them with SBY, each
+on its unit alone by k-induction on z3. Each proof keeps a copy of the register
+as the mutant writes it, or the mutant's next value, and shows that it equals
+the RTL's wherever the RTL reads that register. ``make mutant-outputs`` builds
+the bench on the RTL and on each mutated copy of the RTL, in every slice, and
+compares every output of ``lusk_tdu`` in every cycle. It covers the twelve runs
+and three more seeds of ``random``, each from all-zero and all-one start
+values. The mutant marked as compared rests on that comparison alone. It would
+show only where a slice bins and drains at once, which the top rules out and a
+proof of one unit cannot. Each target fails on its bad input, the mutant of
+``tdu_bin_writer`` line 538 that ``dwell`` kills.
 
-.. table:: Table 33. Mutant survivors at commit ``28c9202``
+.. table:: Table 33. Mutant survivors of the bench of commit ``924604b``
 
    ===================  ===========  ==============================  ===================================
    Place                Level        Change                          Killed by, or equivalent because
    ===================  ===========  ==============================  ===================================
-   ``tdu_bin_writer``   slice        Victim index bit 0 inverted     ``dwell``, window moving by one
-   178                               unless slot 0 is the oldest     tile: ``bin1_ready`` falls
-   ``tdu_bin_writer``   slice        ``header_turn`` stuck at 0,     ``dwell``, both pipes sharing the
-   505                               pipe 0 first at every header    header SRAM: a link stalls 20
-                                     conflict                        cycles in a row
-   ``tdu_tile_reader``  top, slice   Header fill of queue 4 waits    ``engine``, one-entry sub-lists:
-   409                  1            for queue 5 to run out of       the merge in context 2 waits for
-                                     words                           ever
-   ``tdu_bin_writer``   top, slice   Install and load do not make    ``dwell``, window moving by two
-   257                  4            the new header the newest       tiles: ``bin1_ready`` falls
+   ``tdu_free_list``    slice        Pipe 0's link compare of block  ``random``, every block linked by
+   75 (two mutants)                  68 bit 4 inverted, of block 94  each pipe: a reference of a long
+                                     stuck at 0                      sub-list has the wrong pointer
+   ``tdu_free_list``    slice        Pipe 1's link compare of block  ``random``, as above
+   76                                25 stuck at 0
+   ``tdu_bin_writer``   slice        Pipe 1's drop not held behind   ``errors``, both pipes dropping in
+   453                               pipe 0's                        one cycle: ``OVERFLOW_COUNT`` reads
+                                                                     40 for 64
    ``tdu_tile_reader``  slice        Merge count not cleared at a    Proved. The count is already 0
    681                               pre-open
    ``tdu_bin_writer``   slice        No age update when a header     Proved. The slot read is already
-   260                               read lands                      the newest
-   ``tdu_slice`` 359    slice        ``ref_local`` output loaded in  Proved. It differs only between
+   270                               read lands                      the newest
+   ``tdu_slice`` 368    slice        ``ref_local`` output loaded in  Proved. It differs only between
                                      every cycle                     references, which the crossbar
                                                                      ignores
    ``tdu_tile_reader``  top, slice   Link wait of queue 0 inverted   Proved. The link wait is read
@@ -1303,15 +1301,9 @@ input, the mutant of ``tdu_bin_writer`` line 505 that ``dwell`` kills.
    319 (two mutants)    3 and 1      context starts                  before the context starts
    ``tdu_tile_reader``  top, slice   ``queue_stored`` not reset      Proved. The pre-open clears it
    550                  2                                            before anything reads it
-   ``tdu_free_list``    slice        Block 83's link takes the last  Compared. It differs only for a
-   76                                allocation block, not the       free in the cycle after an
-                                     head, when the block is freed   allocation
    ``tdu_free_list``    top, slice   Head follows the link when a    Compared. A slice never
-   99                   3            block is allocated and freed    allocates and frees in one cycle
+   122                  3            block is allocated and freed    allocates and frees in one cycle
                                      in one cycle
-   ``tdu_bin_writer``   slice        Pair buffer full after reset    Compared. The stale pairs land
-   398                                                               in bin words that are written
-                                                                     again before any read
    ===================  ===========  ==============================  ===================================
 
 9.3 RTL freeze
