@@ -502,3 +502,13 @@ tools' lines and the figures before and after.
        change has not been made. The stamp's name clashes with the
        repair stage's when ``make checks`` runs on a late change's
        folder (a warning; no recipe runs).
+   * - P25
+     - On the RTL of commit ``5f56e90`` the slice's tree stage hung banks 0
+       and 1 on one leaf net, a ``BUFx8`` with ten flops of the new pair
+       entries, and sign-off's clocks item read 75.1 ps at TT at seven
+       pins, against 60 ps there.
+     - A leaf net takes one SRAM at most (``flow/cts.tcl``, commit
+       ``86ef7ab``).
+     - The slice's second run on that RTL (``runs/rtl_5f56e90_layout.rst``):
+       bank 1 on a net of its own, sign-off's clocks item 10 of 10, clock
+       slew at most 65.7 ps at SS by ``make checks``.

@@ -6,7 +6,7 @@ Lusk-TDU Integration Notes
 =========
 
 ``lusk_tdu`` is delivered as a hard block for chip integration. It is an L of
-about 405 by 487 um whose notch, the upper-right 195 by 237 um, is left to
+about 426 by 528 um whose notch, the upper-right 206 by 256 um, is left to
 the binner and blocked on every layer. The exact outline follows the slice's
 final size and is given in the LEF view. The block contains eight hardened
 ``tdu_slice`` instances and 40 SRAM macros.
@@ -282,10 +282,10 @@ revisions have the same pins.
    ``bin1_*``                           notch's left edge, next to the corner
    ``clk``, ``rst_n``                   notch's lower edge, before ``bin0_*``
    ``eng0_*`` to ``eng3_*``             south edge, centred on the column gap
-                                        (x = 204 um)
+                                        (x = 215 um)
    ``scan_*``                           south edge, east of the engine ports
    ``eng4_*`` to ``eng7_*``             west edge, centred on slot A2
-                                        (y = 205 um)
+                                        (y = 221 um)
    ``apb_*``, ``pclk``, ``presetn``     north end of the west edge
    ===================================  ==========================================
 
