@@ -403,3 +403,21 @@ column.
      - 0
      - 4,670.5
      - `release13_build.rst`
+   * - tdu_slice
+     - RTL of commit ``5f56e90``, first run: GDS; sign-off FAIL (clocks: 75.1 ps at TT against 60, two banks on one leaf net; goals: die 16,400 um2 against 15,100)
+     - +26.8
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,674.3
+     - `rtl_5f56e90_layout.rst`
+   * - tdu_slice
+     - RTL of commit ``5f56e90``, second run (one SRAM per leaf net): GDS; sign-off 27 passed, goals open (die area, pending), record not renewed (no ``--record``); ``make checks`` pass
+     - +23.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 5,664.1
+     - `rtl_5f56e90_layout.rst`

@@ -8,15 +8,74 @@ primitive references in stamp order over credit-based ports. It is built in
 ASAP7 at 900 MHz as a hardened slice, `tdu_slice` (8 copies, 5 SRAMs each),
 under an L-shaped top, `lusk_tdu`.
 
-![lusk_tdu, build of commit 24e32de, finished](runs/lusk_tdu_release11.png)
+![lusk_tdu, RTL of commit 5f56e90, placed](runs/lusk_tdu_5f56e90_place.png)
 
-*`lusk_tdu`, base revision, finished database of the build of commit
-`24e32de`: eight slices (grey) in the L, the top's own logic in slot A2
-and the column gap, pins on the south and west edges and at the notch.*
+*`lusk_tdu` on the RTL of commit `5f56e90`, placed (`make top-place` in the
+build folder of `runs/rtl_5f56e90_layout.rst`): eight slices (grey) in the L,
+the top's own logic in slot A2 and the column gap, pins on the south and west
+edges and at the notch.*
 
 ## Status
 
-**Release 1.1 is commit `a0b5b88`**, built by `make signoff
+**The RTL is frozen at commit `5f56e90`, and its layout is not signed off
+yet.** That commit mends two faults of the RTL of release 1.1: binning lost
+cycles of pipe 1 when both pipes needed a block in one slice (the free list
+now gives two blocks per cycle and each pipe's pair buffer holds four
+entries), and `STATUS.idle` read 1 between a batch's markers and its drain.
+Commit `5675ff6` bounds `presetn` to the APB outputs and its synchronizer by
+1.111 ns from the pin in the constraints of both top revisions. The bench's
+`dwell`, `next_batch`, `random` and `errors` runs gained the cases that fail on
+the former RTL (Lusk-TDU Specification, Tables 31 and 34), and
+`make check-reset-bound` judges the reset bound.
+
+The layout of this RTL was built stage by stage in one build folder
+(`runs/rtl_5f56e90_layout.rst`); `make signoff` from a clean clone has not
+run on it. State at the landing of this README:
+
+| Revision | State, build folder of `runs/rtl_5f56e90_layout.rst` | Figures |
+|---|---|---|
+| `tdu_slice` | GDS and views; `signoff run` without `--record`: 27 checks passed, `goals` open (die area, pending), `record` not renewed; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
+| `tdu_slice_eco` | late change routed and extracted (150 added, 18 resized, 8 moved), then stopped in its clock-slew report (`STA-0100 unsupported object type Port`, `eco/tdu_slice_eco.tcl` line 372); no views, no sign-off | setup +20.9 ps, hold +2.0 ps at FF at 10 ps, on its own extraction |
+| `lusk_tdu` | synthesis to the tree stage done; detailed route in its stubborn-tile passes (36 violations) when this landed; repair stage, finish, views and sign-off not run | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
+| `lusk_tdu_eco` | not started | |
+
+`signoff/pending` lists one item for each revision: the goal
+`die_area_um2`, which fixes the outline of the first RTL freeze. At the
+specification's 54% utilization the new slice's die is 205.2 x 79.9 um
+(16,400 um2, goal 15,100), and the top's L 426.4 x 528.4 um (goal 215,600
+um2).
+
+Open:
+
+- **Layout of the RTL of `5f56e90`**: the slice's late change must be
+  mended at its clock-slew report and run again; the top's route, repair
+  stage, finish, views and sign-off, the top's late change and its
+  sign-off, and then `make signoff` from a clean clone are not done. No
+  revision of this RTL is signed off.
+- **Die-area goals**: listed in `signoff/pending` for all four revisions
+  (above).
+- **Late-change stamp name**: `make checks` run with `OUT` set to a late
+  change's folder warns "overriding recipe" for `stamps/eco.hash` and
+  `7_final.odb`, since the flow's own repair stage and finish stage name
+  their stamp and database the same; the checks build neither, so no
+  recipe runs, but the names clash.
+- **Third repair round of the base**: in the builds up to release 1.1 it
+  found no slow net, so its split has run in no build (design review P22).
+- **Slice pins' delay steps**: a delay cell at a slice clock pin adds 29
+  to 35 ps (a 33 ps step), so the balance can leave a slice's pin up to
+  about 16 ps from its target. A finer step (resizing the branch's last
+  cell) is not written.
+- **Mutant survivor compared, not proved**: `tdu_free_list` line 122
+  changes no output in any cycle of the bench's runs by `make
+  mutant-outputs` on the RTL of release 1.1 (then line 99), but no proof
+  covers it, and the comparison has not run on the RTL of `5f56e90`.
+
+## Release 1.1
+
+**Release 1.1 was commit `a0b5b88`**, the last release signed off. Its
+RTL is that of commit `30929fe`, before the mends of commit `5f56e90`, and
+its constraints bound `presetn` to its synchronizer only, so its figures
+below describe that design and not the present one. It was built by `make signoff
 SIGNOFF_JOBS=3 SIGNOFF_CORES=10` from a clean clone of that commit
 (`runs/release13_build.rst`, 4 h 25 min), which ended "signoff: every
 step passed": all four revisions SIGNOFF PASS (`signoff run --record`)
@@ -37,7 +96,7 @@ the clone before the build, from the inputs at that commit, none of
 which changed since `a359b79` (`runs/release13_build.rst` says how). The
 top's late change, every sign-off run, every project check and the
 hand-off folders ran in the build. `runs/signoff.csv` holds that build's
-`--record` rows. The RTL is frozen at commit `30929fe`.
+`--record` rows.
 
 | Revision | Sign-off (whole run, `--record`), build of `a0b5b88` | Project checks |
 |---|---|---|
@@ -99,28 +158,6 @@ builds of `24e32de` and `a359b79`.
 | Slice cells | 48,000 in the limits | 27,089 synthesized with buffers, 32,595 placed (base), 32,640 (ECO) | build of `a0b5b88`, sign-off |
 | Top cells | 30,000 in the limits | 22,906 synthesized, 33,512 placed (base), 34,157 (ECO) | build of `a0b5b88`, sign-off |
 | Mutants caught, all logic and control | 85% and 70% | slice 27 of 30 and 18 of 20; top 29 of 30 and 16 of 20 | build of `a0b5b88`, sign-off |
-
-Open:
-
-- **Late-change stamp name**: `make checks` run with `OUT` set to a late
-  change's folder warns "overriding recipe" for `stamps/eco.hash` and
-  `7_final.odb`, since the flow's own repair stage and finish stage name
-  their stamp and database the same; the checks build neither, so no
-  recipe runs, but the names clash (`runs/release13_build.rst`).
-- **Third repair round of the base**: in the builds of `24e32de`,
-  `a359b79` and `a0b5b88` (the same stage, kept) it found no slow net, so its split has run in no build (design review P22).
-- **Slice pins' delay steps**: a delay cell at a slice clock pin adds 29
-  to 35 ps (a 33 ps step), so the balance can leave a slice's pin up to
-  about 16 ps from its target; after the build's repair stage the slice
-  pins lay 23.2 ps apart. A finer step (resizing the branch's last cell)
-  is not written.
-- **Mutant survivors compared, not proved**: three survivors
-  (`tdu_free_list` lines 76 and 99, `tdu_bin_writer` line 398) change no
-  output in any cycle of the bench's runs (`make mutant-outputs`), but no
-  proof covers them. Each would show only where a slice bins and drains at
-  once or reads a bin word written during a reset, which the top's batch
-  sequencing rules out and a proof of one unit cannot.
-
 
 ## Release 1.0
 
