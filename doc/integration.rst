@@ -85,9 +85,10 @@ commits ``24e32de`` and ``a359b79``.
    =================  ========  ==============================================
 
 Both late changes route every signal net but the clock's again and start
-from the base layouts of the same build folder; the top's then splits
-slow data nets in rounds until one finds nothing to split
-(``runs/release13_build.rst``).
+from the base layouts of the same build folder. Each then splits the data
+nets and output ports still over the margin's limit on the route's
+extraction, in rounds until one finds nothing to split (the slice's up to
+the fifth round, the top's up to the sixth).
 
 2.3 Changed instances and hold buffers
 --------------------------------------

@@ -45,10 +45,17 @@ proc report_late_change {stage} {
     set nets {}
     foreach pin $pins {
       set object [get_pins -quiet $pin]
-      if {$object eq ""} {
-        set object [get_ports -quiet $pin]
+      if {$object ne ""} {
+        lappend nets [get_full_name [get_nets -of_objects $object]]
+        continue
       }
-      lappend nets [get_full_name [get_nets -of_objects $object]]
+      # A port's net is found through its terminal: get_nets takes no
+      # port (STA-0100).
+      set bterm [[ord::get_db_block] findBTerm $pin]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "eco: slew report names $pin, neither a pin nor a port with a net"
+      }
+      lappend nets [[$bterm getNet] getName]
     }
     set nets [lsort -unique $nets]
     sta::redirect_string_begin
@@ -295,52 +302,198 @@ $enclosure setSecondOverhang 2
 # on an instance that the change left alone. The wires of every signal
 # net on that instance and on the cells beside it in its row are then
 # taken off as well, and the route is run again.
-set route_log $reports/eco.route.log
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_log
-  set route [list detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1]
-  if {![catch {tee -file $route_log $route} message]} {
+proc detailed_route_round {tag} {
+  global reports
+  set block [ord::get_db_block]
+  set route_log $reports/$tag.route.log
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $route_log
+    set route [list detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $route_log $route} message]} {
+      break
+    }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
+      error $message
+    }
+    set inst [$block findInst $pin_owner]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set box [$inst getBBox]
+    set margin [expr {2 * $site_width}]
+    set unrouted 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+          [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    if {$unrouted == 0} {
+      error $message
+    }
+    puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: $violations violations after detailed routing ($tag)"
+  return $violations
+}
+set violations [detailed_route_round eco]
+puts "eco: [dict size $touched] nets routed again"
+
+# ----------------------------------------------------------------------
+# Later rounds: slew that each route left
+# ----------------------------------------------------------------------
+
+# The repair reads sign-off's parasitics of the base for the nets that it
+# leaves and placement estimates for those it makes, and every signal net
+# is then routed again. On the slice of commit 5f56e90 that route left 68
+# pins over 110 ps (up to 117.0 ps at SS, scan_out[1] among them), against
+# 42 nets on the base's wires before the repair. As in the top's late
+# change, each later round extracts the route before it in a process of
+# its own (flow/extract.tcl), splits every data net and output port still
+# over the margin's limit with a buffer halfway from its driver to the
+# slow loads, places the new cells and routes only their nets again,
+# until a round finds nothing to split, up to the fifth; whatever the
+# last route leaves is judged by sign-off.
+proc split_slow_nets {round} {
+  global tag_main
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set limit [expr {110.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set slow [dict create]
+  foreach pin [get_pins -quiet -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    dict lappend slow [get_full_name $net] $pin
+  }
+  set split 0
+  dict for {name loads} $slow {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    } else {
+      set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $port] != 1} continue
+      set box [[lindex [[[$block findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    set x [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$tag_main -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_split_${round}_$split -net_name eco_split_${round}_$split
+    puts [format "eco: net %s, %d loads over %.1f ps, buffer at (%.1f, %.1f)" $name [llength $loads] $limit $x $y]
+    incr split
+  }
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set pin [sta::get_port_pin $port]
+    if {[get_property $pin slew_max] <= $limit} continue
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set net [get_nets -quiet [[$bterm getNet] getName]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {($dx + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}]
+    set y [expr {($dy + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$tag_main -net $net -location [list $x $y] \
+      -buffer_name eco_split_${round}_$split -net_name eco_split_${round}_$split
+    puts [format "eco: port %s over %.1f ps, buffer at (%.1f, %.1f)" $name $limit $x $y]
+    incr split
+  }
+  puts "eco: $split slow nets split"
+  return $split
+}
+
+foreach {round input} {2 first 3 second 4 third 5 fourth} {
+  if {$violations != 0} break
+  write_db $out/eco_$input.odb
+  exec env EXTRACT_DB=$out/eco_$input.odb EXTRACT_SPEF=$out/eco_$input.spef \
+    openroad -no_init -exit flow/extract.tcl > $out/logs/eco_${input}_extract.log 2>@1
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/eco_$input.spef
+  }
+  report_late_change eco_${input}_route
+  set round_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set round_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  set split [split_slow_nets $round]
+  read_sdc $::env(SDC)
+  if {$split == 0} {
+    global_route -end_incremental
     break
   }
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
-    error $message
-  }
-  set inst [$block findInst $pin_owner]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set box [$inst getBBox]
-  set margin [expr {2 * $site_width}]
-  set neighbours [$block getInsts]
-  set unrouted 0
-  foreach other $neighbours {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
-        [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-      dict set touched [$net getName] $net
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $round_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$unrouted == 0} {
-    error $message
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  puts "eco: no access point on [$inst getName], $unrouted nets on it and its neighbours taken off for attempt [expr {$attempt + 1}]"
+  check_placement -verbose
+  set round_touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_before $name] && [dict get $round_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set round_touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set round_touched [$net getName] $net
+    }
+  }
+  dict for {name net} $round_touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched $name $net
+  }
+  puts "eco: round $round routes [dict size $round_touched] nets again"
+  global_route -end_incremental -congestion_report_file $reports/eco_round$round.congestion.rpt
+  global_connect
+  set violations [detailed_route_round eco_round$round]
 }
-set violations [drt::detailed_route_num_drvs]
 foreach obstruction $abstract_blockages {
   odb::dbObstruction_destroy $obstruction
 }
 odb::dbTechLayerCutEnclosureRule_destroy $enclosure
 odb::dbTechLayerCutClassRule_destroy $square_cut
-puts "eco: [dict size $touched] nets routed again"
 puts "eco: $violations violations after detailed routing"
 
 # ----------------------------------------------------------------------

@@ -47,7 +47,7 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SLICE_ECO_INPUTS = $(BASE)/7_final.odb $(BASE)/tdu_slice.lef eco/tdu_slice_eco.tcl \
+SLICE_ECO_INPUTS = $(BASE)/7_final.odb $(BASE)/tdu_slice.lef eco/tdu_slice_eco.tcl flow/extract.tcl \
                    constraints/tdu_slice_eco_func.sdc constraints/tdu_slice_func.sdc
 
 $(ECO_OUT)/stamps/eco.hash: $(SLICE_ECO_INPUTS) FORCE
@@ -135,7 +135,7 @@ TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/tdu_slice,.lef _SS.lib _TT.lib
 # reads the base folder, so the base still rebuilds exactly.
 top-late-eco: $(TOP_ECO_OUT)/7_final.odb
 
-TOP_ECO_INPUTS = $(BASE_TOP)/7_final.odb eco/lusk_tdu_eco.tcl constraints/lusk_tdu_eco_func.sdc \
+TOP_ECO_INPUTS = $(BASE_TOP)/7_final.odb eco/lusk_tdu_eco.tcl flow/extract.tcl constraints/lusk_tdu_eco_func.sdc \
                  constraints/lusk_tdu_func.sdc $(TOP_ECO_VIEW_FILES)
 
 $(TOP_ECO_OUT)/stamps/eco.hash: $(TOP_ECO_INPUTS) FORCE
