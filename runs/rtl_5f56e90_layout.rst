@@ -92,8 +92,8 @@ table's two reads to ``u_free_list.head[2]_reg`` (+23.2 ps).
 3. Slice, late change
 =====================
 
-``make NUM_THREADS=5 slice-eco-views`` on the second run, with the
-parasitics of its sign-off run::
+First try: ``make NUM_THREADS=5 slice-eco-views`` on the second run, with
+the parasitics of its sign-off run and the script of commit ``2fa46cc``::
 
    eco: 150 added, 18 resized, 0 removed, 8 moved
    eco: 4001 nets touched by the change, 37609 nets to route again (ECO_REROUTE=all)
@@ -103,13 +103,79 @@ The route and the final extraction ran; the extraction read::
    timing       SS setup WNS 20.9 TNS 0.0 hold WNS 18.4 TNS 0.0 ps
    timing       FF setup WNS 339.0 TNS 0.0 hold WNS 2.0 TNS 0.0 ps
 
-The script then stopped in its clock-slew report::
+The script then stopped in its late-change report (line 372, the
+report of slew and hold, not the clock-slew report below it)::
 
    [ERROR STA-0100] unsupported object type Port.
    Error: tdu_slice_eco.tcl, 372 STA-0100
 
-So the late change wrote no final database, views or sign-off run. The
-cause was not found in this work.
+The report takes the net of each pin over the slew limit with
+``get_nets -of_objects``, which takes no port. The first try's final
+DEF, read back with its own extraction, had an output port over the limit
+and six data nets besides::
+
+   scan_out[1]                           110.00  112.53   -2.53 (VIOLATED)
+   place5380/A                           110.00  117.03   -7.03 (VIOLATED)
+
+So the route of every signal net had left slew that the repair, on the
+base's wires, had not seen. Commit ``4721249`` finds a port's net through
+its terminal, and adds later rounds to the slice's late change as the
+top's has: each extracts the route before it in a process of its own,
+splits the data nets and output ports still over the margin's limit
+(106.7 ps) with a buffer halfway to the slow loads, and routes only their
+nets again. Second try, the same command on commit ``4721249``::
+
+   eco_first_route
+   SS     slew nets    7 pins   68  hold endpoints short    0  setup WNS    20.9  hold WNS   18.4 ps
+   FF     slew nets    1 pins   15  hold endpoints short    0  setup WNS   340.5  hold WNS    2.0 ps
+   eco: port scan_out[1] over 106.7 ps, buffer at (198.2, 42.0)
+   eco: 10 slow nets split
+   eco: 0 violations after detailed routing (eco_round2)
+   eco_second_route
+   SS     slew nets    0 pins    0  hold endpoints short    0  setup WNS    14.1  hold WNS   18.4 ps
+   FF     slew nets    0 pins    0  hold endpoints short    0  setup WNS   338.8  hold WNS    2.0 ps
+   eco: 0 slow nets split
+
+Four of the ten split nets are scan-enable leaf nets. The final database
+has 39,451 cells (5,689.2 um2, 58.8% of the core); the views were written
+and the abstract lies inside the base's boxes.
+
+Its sign-off run (``signoff run signoff/tdu_slice_eco.toml --record -j
+5``, on the bench of commit ``71d9ebb``), with the layout picture of its
+final database in ``runs/tdu_slice_eco_5f56e90.png``::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        0 of 1 items passed
+           fail die_area_um2: 16400 (at most 15100) [open: the late change keeps the slice's die, ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tdu_slice_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +14.1 ps at SS, hold +2.0 ps at FF (10 ps of hold
+uncertainty), static drop 0.409%, 39,451 placed cells. Against the second
+run's sign-off::
+
+   PASS eco_changes/changed: 186 of 39291 instances (0.47%, at most 3%): 160 added, 18 resized, 8 moved
+
+The ``--record`` rows of ``runs/signoff.csv`` for ``tdu_slice_eco`` are
+this run's. ``make checks`` on the late change (``OUT`` its folder) passed
+every check::
+
+   PASS hold/FF: WNS 2.0 ps, TNS 0.0 ps
+   PASS clock_skew/SS: 56.9 ps (limit 100), ...
+   PASS hold_share: 4.3% of cell area (3342 hold* cells, 243.6 of 5689.2 um2, limit 10%)
+   checks: every check as expected
+
+The second run's sign-off was run again with ``--record`` (``-j 4``),
+which renews the ``tdu_slice`` rows of ``runs/signoff.csv``::
+
+   SIGNOFF OPEN tdu_slice (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the run without ``--record`` (setup +23.2 ps,
+hold +5.7 ps, static drop 0.408%).
 
 4. Top
 ======
@@ -128,14 +194,29 @@ stage::
    timing       SS setup WNS 28.8 TNS 0.0 hold WNS 28.8 TNS 0.0 ps
    timing       FF setup WNS 183.6 TNS 0.0 hold WNS 7.7 TNS 0.0 ps
 
-The detailed route was in its stubborn-tile passes with 36 violations when
-this record was written; on the global route it read setup +11.4 ps at SS
-and hold +20.0 ps at FF.
+On the global route it read setup +11.4 ps at SS and hold +20.0 ps at FF.
+The detailed route was run twice from the tree stage's database. The
+first was stopped when the work of 28 December landed, at 36 violations.
+The second ran 41 passes: 8,884 violations after the first, 56 after
+the fifth, 55 after the sixth, and then 34 to 42 in every pass from the
+seventh to the 41st, all on M6::
+
+   [INFO DRT-0199]   Number of violations = 34.
+   Viol/Layer          M6
+   Metal Spacing        2
+   Short               32
+
+Its guide-tile passes ran on one thread, about 7 minutes each, so the 23
+passes left would have taken some 3 hours; it was stopped as not
+converging. The router writes its marker list only at the end, so the
+places of these shorts are not known. The top's pins lie on M4 and M5 (and
+its supply on M9); M6 holds the top's horizontal supply straps (0.288 um
+at a 5.4 um pitch) outside the slices, and the slices and the notch are
+obstructed on it. The cause is not found.
 
 5. Not run
 ==========
 
-The top's repair stage, finish, views and sign-off; the slice's late
-change past its clock-slew report, and its sign-off; the top's late change
-and its sign-off; ``make signoff`` from a clean clone; ``make
-mutant-outputs`` on this RTL.
+The top's detailed route to the end, its repair stage, finish, views and
+sign-off; the top's late change and its sign-off; ``make signoff`` from a
+clean clone; ``make mutant-outputs`` on this RTL.

@@ -413,11 +413,29 @@ column.
      - 5,674.3
      - `rtl_5f56e90_layout.rst`
    * - tdu_slice
-     - RTL of commit ``5f56e90``, second run (one SRAM per leaf net): GDS; sign-off 27 passed, goals open (die area, pending), record not renewed (no ``--record``); ``make checks`` pass
+     - RTL of commit ``5f56e90``, second run (one SRAM per leaf net): GDS; sign-off 27 passed, goals open (die area, pending), run again with ``--record``; ``make checks`` pass
      - +23.2
      - 0
      - +5.7
      - 0
      - 0
      - 5,664.1
+     - `rtl_5f56e90_layout.rst`
+   * - tdu_slice_eco
+     - RTL of commit ``5f56e90``, late change on the second run with the later split rounds of commit ``4721249`` (round 2 split ten nets, round 3 none): GDS; sign-off 28 passed, goals open (die area, pending), ``--record``; 186 changed instances (0.47%)
+     - +14.1
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 5,689.2
+     - `rtl_5f56e90_layout.rst`
+   * - lusk_tdu
+     - RTL of commit ``5f56e90``: detailed route stopped at its 41st pass, 34 to 42 violations on M6 (32 shorts and 2 spacing at the end) from the 7th pass on, not converging; no database after the tree stage
+     - +11.4 (global route)
+     - 0
+     - +20.0 (global route, FF)
+     - 0
+     - 34
+     - n/a
      - `rtl_5f56e90_layout.rst`

@@ -34,30 +34,30 @@ lusk_tdu_eco,wire_length_um,518149
 tdu_slice,bench_bin_stall_cycles,0
 tdu_slice,bench_drain_refs_per_cycle,7.946
 tdu_slice,bench_first_ref_cycles,9
-tdu_slice,cell_area_um2,4941.98
-tdu_slice,core_area_um2,13887.6
-tdu_slice,die_area_um2,15055.9
+tdu_slice,cell_area_um2,5664.08
+tdu_slice,core_area_um2,15186.5
+tdu_slice,die_area_um2,16399.6
 tdu_slice,excepted_endpoints,0
 tdu_slice,exceptions,2
-tdu_slice,hold_slack_ns,0.002725
+tdu_slice,hold_slack_ns,0.005653
 tdu_slice,period_ns,1.111
-tdu_slice,power_mw,33.8005
-tdu_slice,setup_slack_ns,0.046419
-tdu_slice,synth_cells,27089
-tdu_slice,timed_endpoints,25860
-tdu_slice,wire_length_um,200070
+tdu_slice,power_mw,33.7456
+tdu_slice,setup_slack_ns,0.023208
+tdu_slice,synth_cells,33462
+tdu_slice,timed_endpoints,27120
+tdu_slice,wire_length_um,251208
 tdu_slice_eco,bench_bin_stall_cycles,0
 tdu_slice_eco,bench_drain_refs_per_cycle,7.946
 tdu_slice_eco,bench_first_ref_cycles,9
-tdu_slice_eco,cell_area_um2,4948.19
-tdu_slice_eco,core_area_um2,13887.6
-tdu_slice_eco,die_area_um2,15055.9
+tdu_slice_eco,cell_area_um2,5689.19
+tdu_slice_eco,core_area_um2,15186.5
+tdu_slice_eco,die_area_um2,16399.6
 tdu_slice_eco,excepted_endpoints,0
 tdu_slice_eco,exceptions,2
-tdu_slice_eco,hold_slack_ns,0.001385
+tdu_slice_eco,hold_slack_ns,0.001957
 tdu_slice_eco,period_ns,1.111
-tdu_slice_eco,power_mw,33.8015
-tdu_slice_eco,setup_slack_ns,0.049864
-tdu_slice_eco,synth_cells,27089
-tdu_slice_eco,timed_endpoints,25860
-tdu_slice_eco,wire_length_um,199677
+tdu_slice_eco,power_mw,33.7515
+tdu_slice_eco,setup_slack_ns,0.014055
+tdu_slice_eco,synth_cells,33462
+tdu_slice_eco,timed_endpoints,27120
+tdu_slice_eco,wire_length_um,250793

@@ -30,14 +30,16 @@ the former RTL (Lusk-TDU Specification, Tables 31 and 34), and
 
 The layout of this RTL was built stage by stage in one build folder
 (`runs/rtl_5f56e90_layout.rst`); `make signoff` from a clean clone has not
-run on it. State at the landing of this README:
+run on it. Figures from that folder, with the flow of commit `4721249`;
+the `tdu_slice` and `tdu_slice_eco` rows of `runs/signoff.csv` are its
+`--record` rows, and the top's rows there are still release 1.1's:
 
-| Revision | State, build folder of `runs/rtl_5f56e90_layout.rst` | Figures |
+| Revision | State | Figures |
 |---|---|---|
-| `tdu_slice` | GDS and views; `signoff run` without `--record`: 27 checks passed, `goals` open (die area, pending), `record` not renewed; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
-| `tdu_slice_eco` | late change routed and extracted (150 added, 18 resized, 8 moved), then stopped in its clock-slew report (`STA-0100 unsupported object type Port`, `eco/tdu_slice_eco.tcl` line 372); no views, no sign-off | setup +20.9 ps, hold +2.0 ps at FF at 10 ps, on its own extraction |
-| `lusk_tdu` | synthesis to the tree stage done; detailed route in its stubborn-tile passes (36 violations) when this landed; repair stage, finish, views and sign-off not run | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
-| `lusk_tdu_eco` | not started | |
+| `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF OPEN**, 27 checks passed, `goals` open (die area, pending); `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
+| `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF OPEN**, 28 checks passed, `goals` open (die area, pending); `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
+| `lusk_tdu` | synthesis to the tree stage done; the detailed route does not converge: 34 to 42 violations from its 7th pass to its 41st, where it was stopped (at the 41st: 32 shorts and 2 spacing, all on M6); cause not found | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
+| `lusk_tdu_eco` | not started (needs the top's layout) | |
 
 `signoff/pending` lists one item for each revision: the goal
 `die_area_um2`, which fixes the outline of the first RTL freeze. At the
@@ -45,13 +47,22 @@ specification's 54% utilization the new slice's die is 205.2 x 79.9 um
 (16,400 um2, goal 15,100), and the top's L 426.4 x 528.4 um (goal 215,600
 um2).
 
+The slice's late change splits, in later rounds, the data nets and output
+ports still over the margin's limit on each route's extraction, as the
+top's does: on this slice the route of every signal net left seven nets
+over 110 ps at SS (up to 117.0 ps, `scan_out[1]` among them), the second
+round split ten nets and the third found none.
+
 Open:
 
-- **Layout of the RTL of `5f56e90`**: the slice's late change must be
-  mended at its clock-slew report and run again; the top's route, repair
-  stage, finish, views and sign-off, the top's late change and its
-  sign-off, and then `make signoff` from a clean clone are not done. No
-  revision of this RTL is signed off.
+- **Top route of the RTL of `5f56e90`**: the detailed route stalls at 34
+  M6 violations (32 shorts, 2 spacing); its guide-tile passes run on one
+  thread, some 7 minutes each. The router writes its markers only at its
+  end, so their places are not known. Next: a route stage with an early
+  end (`-droute_end_iter`) and its marker file, to find the cause. Then the
+  repair stage, finish, views, sign-off, the top's late change and its
+  sign-off, and `make signoff` from a clean clone. No top revision of this
+  RTL is signed off, and no revision of it is SIGNOFF PASS.
 - **Die-area goals**: listed in `signoff/pending` for all four revisions
   (above).
 - **Late-change stamp name**: `make checks` run with `OUT` set to a late
