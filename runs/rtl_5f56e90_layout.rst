@@ -212,7 +212,12 @@ converging. The router writes its marker list only at the end, so the
 places of these shorts are not known. The top's pins lie on M4 and M5 (and
 its supply on M9); M6 holds the top's horizontal supply straps (0.288 um
 at a 5.4 um pitch) outside the slices, and the slices and the notch are
-obstructed on it. The cause is not found.
+obstructed on it. The cause is not found. A probe of the tree stage's
+database (an odb script outside the flow, not committed) found 248 pieces
+of the top's M5 and M6 supply straps inside the slices' boxes, among
+them VDD straps on M6 from x = 208.026 um into the west slices, whose box
+ends at 209.52 um and whose M6 obstruction at 207.36 um; whether the
+router's shorts lie there was not checked.
 
 5. Not run
 ==========

@@ -59,7 +59,10 @@ Open:
   M6 violations (32 shorts, 2 spacing); its guide-tile passes run on one
   thread, some 7 minutes each. The router writes its markers only at its
   end, so their places are not known. Next: a route stage with an early
-  end (`-droute_end_iter`) and its marker file, to find the cause. Then the
+  end (`-droute_end_iter`) and its marker file, to find the cause; a
+  probe found the top's M6 supply straps reaching into the west slices'
+  boxes (from x = 208.0 um, box edge 209.5 um, obstruction edge 207.4 um),
+  not yet matched with the shorts. Then the
   repair stage, finish, views, sign-off, the top's late change and its
   sign-off, and `make signoff` from a clean clone. No top revision of this
   RTL is signed off, and no revision of it is SIGNOFF PASS.
