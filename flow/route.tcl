@@ -105,6 +105,65 @@ if {$blocks eq ""} {
 }
 
 # ----------------------------------------------------------------------
+# Edges of hardened blocks
+# ----------------------------------------------------------------------
+
+# A slice's abstract obstructs its core only: strips of 2.16 um at its west
+# and east edges stay open, and its M6 supply pins end where the
+# obstruction does. The top's M5 and M6 supply straps reach into these
+# strips from the column gap, and a signal wire or via landing on M6 there
+# overlaps the obstruction and the pins' ends, shorts that the detailed
+# route does not mend. The top keeps its signal wires on M5 and M6 out of
+# the strips. Every slice pin lies within the obstruction's span (checked
+# below), so no pin is closed.
+if {$blocks ne ""} {
+  set block [ord::get_db_block]
+  set edge_strips 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer_name {M5 M6} {
+      set core {}
+      foreach obs [$master getObstructions] {
+        if {[[$obs getTechLayer] getName] ne $layer_name} continue
+        lappend core [$obs xMin] [$obs xMax]
+      }
+      if {[llength $core] != 2} {
+        error "route: [$master getName] has [expr {[llength $core] / 2}] $layer_name obstructions, one expected"
+      }
+      lassign $core core_left core_right
+      # R0 and MX keep the master's x
+      if {[$inst getOrient] ni {R0 MX}} {
+        error "route: [$inst getName] is [$inst getOrient]; the strips are drawn for R0 and MX"
+      }
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set west [expr {[$box xMin] + $core_left}]
+      set east [expr {[$box xMin] + $core_right}]
+      if {$west > [$box xMin]} {
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] $west [$box yMax]
+        incr edge_strips
+      }
+      if {$east < [$box xMax]} {
+        odb::dbObstruction_create $block $layer $east [$box yMin] [$box xMax] [$box yMax]
+        incr edge_strips
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry xMin] < $core_left || [$geometry xMax] > $core_right} {
+            error "route: pin [$mterm getName] of [$master getName] lies in an edge strip"
+          }
+        }
+      }
+    }
+  }
+  puts "route: $edge_strips edge strips obstructed on M5 and M6"
+}
+
+# ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 
