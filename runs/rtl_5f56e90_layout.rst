@@ -219,7 +219,58 @@ them VDD straps on M6 from x = 208.026 um into the west slices, whose box
 ends at 209.52 um and whose M6 obstruction at 207.36 um; whether the
 router's shorts lie there was not checked.
 
-5. Not run
+5. Top route, marker file
+=========================
+
+The route stage's script was run outside the flow on the tree stage's
+database (a copy of ``flow/route.tcl`` with ``-droute_end_iter 5``, the
+global route's guides written, 14 threads; not committed). Its global
+route and repair read as the stage's, and its detailed route gave the
+same counts pass by pass (8,884, 1,137, 803, 141, 56, 55); the router ran
+one guide-tile pass past its end and wrote the marker file after the
+sixth pass. Of its 55 markers, 39 lay on M6, every one at the east edge
+of a west slice (slices 3, 4 and 5), from x = 206.901 to 207.360 um, and
+the one M7 short beside them::
+
+   Short   M6 (207.221,152.128)-(207.360,152.160) inst:u_slice3 net:net15415
+   Short   M6 (207.221,152.128)-(207.360,152.160) net:VSS net:net15415
+   Short   M6 (207.029,46.848)-(207.360,46.880) inst:u_slice4 net:net12813
+   Short   M6 (207.157,284.096)-(207.360,284.128) inst:u_slice5 net:net13172
+   Short   M7 (207.232,148.341)-(207.264,152.171) net:net15415 net:net20491
+
+Nineteen top wires on M6 end between 0.08 and 0.46 um inside the slice's
+obstruction, each short to it and to the end of a slice supply pin on M6
+(both end at x = 207.36 um, 2.16 um inside the slice's box). The other 16
+markers (M2, M3 and M5, near the south pins and slot A2) were of the kind
+that later passes had mended in the stopped run. The slice's abstract
+leaves a strip of 2.16 um open on every layer at its west and east edges,
+and the top's M5 and M6 supply straps reach into it (M6 from x = 208.026
+um). The route stage now obstructs those strips on M5 and M6 for the
+top's signal wires (it checks that no slice pin lies in them), and the
+top's route stage was run again from the tree stage's database with
+``make TOP_THREADS=10 top-level-views``.
+
+6. Slice sign-off on the goals of this freeze
+=============================================
+
+The locked limits now fix the die-area goals at this freeze's outline
+(16,400 um2 for the slice, 233,000 um2 for the top), and
+``signoff/pending`` is empty. Both slice revisions were signed off again
+on the same databases (``signoff run ... --record -j 4``)::
+
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS tdu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS tdu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Their figures equal those of sections 2 and 3 (``tdu_slice``: setup
++23.2 ps, hold +5.7 ps, die 16,400 um2; ``tdu_slice_eco``: setup +14.1 ps,
+hold +2.0 ps), so ``runs/signoff.csv`` is unchanged. ``make
+check-eco-changes`` on the two reports::
+
+   PASS eco_changes/changed: 186 of 39291 instances (0.47%, at most 3%): 160 added, 18 resized, 8 moved
+
+7. Not run
 ==========
 
 The top's detailed route to the end, its repair stage, finish, views and

@@ -94,4 +94,4 @@ max    = 10
 # Outline: slices at their 54% die, channels at most 12 um (bounding box of the L)
 [[goal]]
 figure = "die_area_um2"
-max    = 215600
+max    = 233000

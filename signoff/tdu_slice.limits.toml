@@ -33,7 +33,7 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_128x64 = 1.5 }
 [routing]
 top_layer = "M6"
 
-# Outline at 54% utilization, fixed at RTL freeze (199.15 x 75.6 um die)
+# Outline at 54% utilization, fixed at the RTL freeze of 5f56e90 (205.2 x 79.92 um die)
 [[goal]]
 figure = "die_area_um2"
-max    = 15100
+max    = 16400

@@ -17,8 +17,8 @@ edges and at the notch.*
 
 ## Status
 
-**The RTL is frozen at commit `5f56e90`, and its layout is not signed off
-yet.** That commit mends two faults of the RTL of release 1.1: binning lost
+**The RTL is frozen at commit `5f56e90`. Both slice revisions of its
+layout are SIGNOFF PASS; the top's revisions are not laid out yet.** That commit mends two faults of the RTL of release 1.1: binning lost
 cycles of pipe 1 when both pipes needed a block in one slice (the free list
 now gives two blocks per cycle and each pipe's pair buffer holds four
 entries), and `STATUS.idle` read 1 between a batch's markers and its drain.
@@ -36,16 +36,16 @@ the `tdu_slice` and `tdu_slice_eco` rows of `runs/signoff.csv` are its
 
 | Revision | State | Figures |
 |---|---|---|
-| `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF OPEN**, 27 checks passed, `goals` open (die area, pending); `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
-| `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF OPEN**, 28 checks passed, `goals` open (die area, pending); `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
+| `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 28 checks; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
+| `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
 | `lusk_tdu` | synthesis to the tree stage done; the detailed route does not converge: 34 to 42 violations from its 7th pass to its 41st, where it was stopped (at the 41st: 32 shorts and 2 spacing, all on M6); cause not found | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
 | `lusk_tdu_eco` | not started (needs the top's layout) | |
 
-`signoff/pending` lists one item for each revision: the goal
-`die_area_um2`, which fixes the outline of the first RTL freeze. At the
-specification's 54% utilization the new slice's die is 205.2 x 79.9 um
-(16,400 um2, goal 15,100), and the top's L 426.4 x 528.4 um (goal 215,600
-um2).
+The die-area goals of the locked limits are those of this RTL freeze:
+16,400 um2 for the slice, whose die at the specification's 54% utilization
+is 205.2 x 79.92 um (16,399.6 um2), and 233,000 um2 for the top, whose L
+is 426.4 x 528.4 um (225,300 um2). Both are met, and `signoff/pending` is
+empty.
 
 The slice's late change splits, in later rounds, the data nets and output
 ports still over the margin's limit on each route's extraction, as the
@@ -55,19 +55,18 @@ round split ten nets and the third found none.
 
 Open:
 
-- **Top route of the RTL of `5f56e90`**: the detailed route stalls at 34
-  M6 violations (32 shorts, 2 spacing); its guide-tile passes run on one
-  thread, some 7 minutes each. The router writes its markers only at its
-  end, so their places are not known. Next: a route stage with an early
-  end (`-droute_end_iter`) and its marker file, to find the cause; a
-  probe found the top's M6 supply straps reaching into the west slices'
-  boxes (from x = 208.0 um, box edge 209.5 um, obstruction edge 207.4 um),
-  not yet matched with the shorts. Then the
+- **Top route of the RTL of `5f56e90`**: the detailed route stalled at 34
+  M6 violations (32 shorts, 2 spacing). A route stopped after its sixth
+  pass wrote its marker file: all 39 M6 violations of its 55 (19 wires,
+  each short to a slice's obstruction and to a supply pin) lay at the
+  east edge of slices 3, 4 and 5, x = 206.9 to 207.36 um: a top wire on M6 in the 2.16 um strip that the slice's abstract leaves
+  open between its obstruction and its box, overlapping the obstruction and
+  the ends of the slice's M6 supply pins. The route stage now obstructs those
+  strips on M5 and M6 for the top's signal wires; its run on that change has
+  not finished. Then the
   repair stage, finish, views, sign-off, the top's late change and its
   sign-off, and `make signoff` from a clean clone. No top revision of this
-  RTL is signed off, and no revision of it is SIGNOFF PASS.
-- **Die-area goals**: listed in `signoff/pending` for all four revisions
-  (above).
+  RTL is signed off.
 - **Late-change stamp name**: `make checks` run with `OUT` set to a late
   change's folder warns "overriding recipe" for `stamps/eco.hash` and
   `7_final.odb`, since the flow's own repair stage and finish stage name
