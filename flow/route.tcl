@@ -111,19 +111,58 @@ if {$blocks eq ""} {
 # A slice's abstract obstructs its core only: strips of 2.16 um at its west
 # and east edges stay open, and its M6 supply pins end where the
 # obstruction does. The top's M5 and M6 supply straps reach into these
-# strips from the column gap, and a signal wire or via landing on M6 there
-# overlaps the obstruction and the pins' ends, shorts that the detailed
-# route does not mend. The top keeps its signal wires on M5 and M6 out of
-# the strips. Every slice pin lies within the obstruction's span (checked
+# strips from the column gap, and a signal wire or via landing on M6 beside
+# the obstruction overlaps it and the pins' ends, shorts that the detailed
+# route does not mend. The top obstructs, on M5 and M6, the part of each
+# strip between the slice's obstruction and the nearest supply shape: it
+# stands 72 nm (the layers' spacing of wide metal) off the slice's
+# obstruction and pins, too little for a wire, and 100 nm off the supply
+# shapes, since the router also counts a fixed supply shape against an
+# obstruction. Every slice pin lies within the obstruction's span (checked
 # below), so no pin is closed.
+proc supply_shapes {block layer_name} {
+  set shapes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          if {[[$sbox getTechLayer] getName] eq $layer_name} {
+            lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ne $layer_name} continue
+          lappend shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
 if {$blocks ne ""} {
   set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set off_block  72
+  set off_supply 100
   set edge_strips 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set box [$inst getBBox]
-    foreach layer_name {M5 M6} {
+  foreach layer_name {M5 M6} {
+    set layer  [$tech findLayer $layer_name]
+    set shapes [supply_shapes $block $layer_name]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} continue
+      # R0 and MX keep the master's x
+      if {[$inst getOrient] ni {R0 MX}} {
+        error "route: [$inst getName] is [$inst getOrient]; the strips are drawn for R0 and MX"
+      }
       set core {}
       foreach obs [$master getObstructions] {
         if {[[$obs getTechLayer] getName] ne $layer_name} continue
@@ -133,28 +172,42 @@ if {$blocks ne ""} {
         error "route: [$master getName] has [expr {[llength $core] / 2}] $layer_name obstructions, one expected"
       }
       lassign $core core_left core_right
-      # R0 and MX keep the master's x
-      if {[$inst getOrient] ni {R0 MX}} {
-        error "route: [$inst getName] is [$inst getOrient]; the strips are drawn for R0 and MX"
+      set box [$inst getBBox]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      # West strip: from the nearest supply shape to the obstruction
+      set lo [$box xMin]
+      set hi [expr {[$box xMin] + $core_left - $off_block}]
+      foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx1 > $lo && $sx0 < $hi && $sy1 > $y0 && $sy0 < $y1} {
+          set lo [expr {max($lo, $sx1 + $off_supply)}]
+        }
       }
-      set layer [[ord::get_db_tech] findLayer $layer_name]
-      set west [expr {[$box xMin] + $core_left}]
-      set east [expr {[$box xMin] + $core_right}]
-      if {$west > [$box xMin]} {
-        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] $west [$box yMax]
+      if {$hi - $lo >= 100} {
+        odb::dbObstruction_create $block $layer $lo $y0 $hi $y1
         incr edge_strips
       }
-      if {$east < [$box xMax]} {
-        odb::dbObstruction_create $block $layer $east [$box yMin] [$box xMax] [$box yMax]
+      # East strip: from the obstruction to the nearest supply shape
+      set lo [expr {[$box xMin] + $core_right + $off_block}]
+      set hi [$box xMax]
+      foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx1 > $lo && $sx0 < $hi && $sy1 > $y0 && $sy0 < $y1} {
+          set hi [expr {min($hi, $sx0 - $off_supply)}]
+        }
+      }
+      if {$hi - $lo >= 100} {
+        odb::dbObstruction_create $block $layer $lo $y0 $hi $y1
         incr edge_strips
       }
-    }
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      foreach mpin [$mterm getMPins] {
-        foreach geometry [$mpin getGeometry] {
-          if {[$geometry xMin] < $core_left || [$geometry xMax] > $core_right} {
-            error "route: pin [$mterm getName] of [$master getName] lies in an edge strip"
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            if {[$geometry xMin] < $core_left || [$geometry xMax] > $core_right} {
+              error "route: pin [$mterm getName] of [$master getName] lies in an edge strip"
+            }
           }
         }
       }
