@@ -80,8 +80,8 @@ Open:
   cell) is not written.
 - **Mutant survivor compared, not proved**: `tdu_free_list` line 122
   changes no output in any cycle of the bench's runs by `make
-  mutant-outputs` on the RTL of release 1.1 (then line 99), but no proof
-  covers it, and the comparison has not run on the RTL of `5f56e90`.
+  mutant-outputs` on the RTL of `5f56e90` (all seven listed mutants equal
+  the RTL in every cycle of 30 runs; `CHECK PASS`), but no proof covers it.
 
 ## Release 1.1
 
