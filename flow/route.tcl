@@ -105,118 +105,6 @@ if {$blocks eq ""} {
 }
 
 # ----------------------------------------------------------------------
-# Edges of hardened blocks
-# ----------------------------------------------------------------------
-
-# A slice's abstract obstructs its core only: strips of 2.16 um at its west
-# and east edges stay open, and its M6 supply pins end where the
-# obstruction does. The top's M5 and M6 supply straps reach into these
-# strips from the column gap, and a signal wire or via landing on M6 beside
-# the obstruction overlaps it and the pins' ends, shorts that the detailed
-# route does not mend. The top obstructs, on M5 and M6, the part of each
-# strip between the slice's obstruction and the nearest supply shape: it
-# stands 72 nm (the layers' spacing of wide metal) off the slice's
-# obstruction and pins, too little for a wire, and 100 nm off the supply
-# shapes, since the router also counts a fixed supply shape against an
-# obstruction. Every slice pin lies within the obstruction's span (checked
-# below), so no pin is closed.
-proc supply_shapes {block layer_name} {
-  set shapes {}
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} {
-          if {[[$sbox getTechLayer] getName] eq $layer_name} {
-            lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-          }
-          continue
-        }
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        lassign [$sbox getViaXY] x y
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getName] ne $layer_name} continue
-          lappend shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    }
-  }
-  return $shapes
-}
-
-if {$blocks ne ""} {
-  set block [ord::get_db_block]
-  set tech  [ord::get_db_tech]
-  set off_block  72
-  set off_supply 100
-  set edge_strips 0
-  foreach layer_name {M5 M6} {
-    set layer  [$tech findLayer $layer_name]
-    set shapes [supply_shapes $block $layer_name]
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {![$master isBlock]} continue
-      # R0 and MX keep the master's x
-      if {[$inst getOrient] ni {R0 MX}} {
-        error "route: [$inst getName] is [$inst getOrient]; the strips are drawn for R0 and MX"
-      }
-      set core {}
-      foreach obs [$master getObstructions] {
-        if {[[$obs getTechLayer] getName] ne $layer_name} continue
-        lappend core [$obs xMin] [$obs xMax]
-      }
-      if {[llength $core] != 2} {
-        error "route: [$master getName] has [expr {[llength $core] / 2}] $layer_name obstructions, one expected"
-      }
-      lassign $core core_left core_right
-      set box [$inst getBBox]
-      set y0 [$box yMin]
-      set y1 [$box yMax]
-      # West strip: from the nearest supply shape to the obstruction
-      set lo [$box xMin]
-      set hi [expr {[$box xMin] + $core_left - $off_block}]
-      foreach shape $shapes {
-        lassign $shape sx0 sy0 sx1 sy1
-        if {$sx1 > $lo && $sx0 < $hi && $sy1 > $y0 && $sy0 < $y1} {
-          set lo [expr {max($lo, $sx1 + $off_supply)}]
-        }
-      }
-      if {$hi - $lo >= 100} {
-        odb::dbObstruction_create $block $layer $lo $y0 $hi $y1
-        incr edge_strips
-      }
-      # East strip: from the obstruction to the nearest supply shape
-      set lo [expr {[$box xMin] + $core_right + $off_block}]
-      set hi [$box xMax]
-      foreach shape $shapes {
-        lassign $shape sx0 sy0 sx1 sy1
-        if {$sx1 > $lo && $sx0 < $hi && $sy1 > $y0 && $sy0 < $y1} {
-          set hi [expr {min($hi, $sx0 - $off_supply)}]
-        }
-      }
-      if {$hi - $lo >= 100} {
-        odb::dbObstruction_create $block $layer $lo $y0 $hi $y1
-        incr edge_strips
-      }
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        foreach mpin [$mterm getMPins] {
-          foreach geometry [$mpin getGeometry] {
-            if {[$geometry xMin] < $core_left || [$geometry xMax] > $core_right} {
-              error "route: pin [$mterm getName] of [$master getName] lies in an edge strip"
-            }
-          }
-        }
-      }
-    }
-  }
-  puts "route: $edge_strips edge strips obstructed on M5 and M6"
-}
-
-# ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 
@@ -241,6 +129,55 @@ if {$blocks ne ""} {
   # but for a track or two (GRT-0116), which the 15% adjustment rounded to
   # no capacity. M5 to M7 are little used at the top (11% at most).
   set_global_routing_layer_adjustment M5-$top 0.0
+}
+
+# A slice's abstract obstructs its core only: strips of 2.16 um at its west
+# and east edges stay open, and its M6 supply pins end where the
+# obstruction does. Over the west slices' east strips an M7 supply strap
+# (from x = 208.026 um) leaves a few M7 tracks, and a net that the global
+# route takes down from M7 to M6 in a gcell on the strip gets its via
+# landing on the slice's obstruction and pins' ends, shorts that the
+# detailed route does not mend. Obstructing the strips for signal wires
+# left the nets no way down beside the straps at all. Instead the global
+# route gets no M6 capacity in the gcells over the strips, so that its
+# guides take such nets down in the column gap.
+if {$blocks ne ""} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set edge_strips 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    # R0 and MX keep the master's x
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "route: [$inst getName] is [$inst getOrient]; the strips are drawn for R0 and MX"
+    }
+    set core {}
+    foreach obs [$master getObstructions] {
+      if {[[$obs getTechLayer] getName] ne "M6"} continue
+      lappend core [$obs xMin] [$obs xMax]
+    }
+    if {[llength $core] != 2} {
+      error "route: [$master getName] has [expr {[llength $core] / 2}] M6 obstructions, one expected"
+    }
+    lassign $core core_left core_right
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set west [expr {([$box xMin] + $core_left) / double($dbu)}]
+    set east [expr {([$box xMin] + $core_right) / double($dbu)}]
+    if {$west > $x0} {
+      set_global_routing_region_adjustment [list $x0 $y0 $west $y1] -layer M6 -adjustment 1.0
+      incr edge_strips
+    }
+    if {$east < $x1} {
+      set_global_routing_region_adjustment [list $east $y0 $x1 $y1] -layer M6 -adjustment 1.0
+      incr edge_strips
+    }
+  }
+  puts "route: M6 capacity removed over $edge_strips slice edge strips"
 }
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_route.congestion.rpt -verbose
