@@ -245,10 +245,38 @@ markers (M2, M3 and M5, near the south pins and slot A2) were of the kind
 that later passes had mended in the stopped run. The slice's abstract
 leaves a strip of 2.16 um open on every layer at its west and east edges,
 and the top's M5 and M6 supply straps reach into it (M6 from x = 208.026
-um). The route stage now obstructs those strips on M5 and M6 for the
-top's signal wires (it checks that no slice pin lies in them), and the
-top's route stage was run again from the tree stage's database with
-``make TOP_THREADS=10 top-level-views``.
+um). The diagnostic database after the sixth pass shows what the wires
+are: ``net15415`` runs from a cell in the channel below slice 3 (x
+196.6 um) to a buffer in the column gap (x 209.7 um, y 155.3 um) on M7 at x
+= 207.25 um over the slice's edge, and comes down to M6 there, inside the
+obstruction. An M7 VDD strap stands at x = 208.026 to 208.314 um over the
+strip (y 92.47 to 172.07 um), with the M6 supply straps starting from it,
+so few M7 tracks are left between the obstruction's edge and the strap.
+
+Three changes to the route stage were tried, each from the tree stage's
+database with ``make top-level-views``:
+
+.. table:: Table 1. Top detailed route with the slices' edge strips treated
+
+   ====================================  =========  ======================================
+   Route stage                           Threads    Violations after pass (M5, M6 shorts)
+   ====================================  =========  ======================================
+   none (section 4)                      10         141 after the 4th (1, 38), 34 from the 7th
+   strips obstructed on M5 and M6        10         417 after the 4th (143, 173); stopped
+   strips obstructed clear of the        10         248 after the 5th (55, 102); stopped
+   supply shapes (72 nm off the slice,
+   100 nm off each supply shape)
+   no M6 global-route capacity over      12         see below
+   the strips
+   ====================================  =========  ======================================
+
+The two obstructed routes held steady from the second pass and were
+stopped after the fourth and fifth; neither wrote its marker file, so the
+places of their shorts are not known. The second form left the nets going
+down from M7 beside the strap no M6 or M5 at all within the strip. The
+third form leaves the detailed router free and gives the global route no
+M6 capacity in the gcells (0.57 um) over each strip, so that its guides
+take such nets down in the column gap.
 
 6. Slice sign-off on the goals of this freeze
 =============================================

@@ -38,7 +38,7 @@ the `tdu_slice` and `tdu_slice_eco` rows of `runs/signoff.csv` are its
 |---|---|---|
 | `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 28 checks; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
 | `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
-| `lusk_tdu` | synthesis to the tree stage done; the detailed route does not converge: 34 to 42 violations from its 7th pass to its 41st, where it was stopped (at the 41st: 32 shorts and 2 spacing, all on M6); cause not found | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
+| `lusk_tdu` | synthesis to the tree stage done; the detailed route stalled at 34 M6 violations, traced to nets coming down from M7 over the west slices' edge strips (Open, below); its route with the mend had not finished at this commit | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
 | `lusk_tdu_eco` | not started (needs the top's layout) | |
 
 The die-area goals of the locked limits are those of this RTL freeze:
@@ -57,16 +57,17 @@ Open:
 
 - **Top route of the RTL of `5f56e90`**: the detailed route stalled at 34
   M6 violations (32 shorts, 2 spacing). A route stopped after its sixth
-  pass wrote its marker file: all 39 M6 violations of its 55 (19 wires,
-  each short to a slice's obstruction and to a supply pin) lay at the
-  east edge of slices 3, 4 and 5, x = 206.9 to 207.36 um: a top wire on M6 in the 2.16 um strip that the slice's abstract leaves
-  open between its obstruction and its box, overlapping the obstruction and
-  the ends of the slice's M6 supply pins. The route stage now obstructs those
-  strips on M5 and M6 for the top's signal wires; its run on that change has
-  not finished. Then the
-  repair stage, finish, views, sign-off, the top's late change and its
-  sign-off, and `make signoff` from a clean clone. No top revision of this
-  RTL is signed off.
+  pass wrote its marker file: all 39 M6 violations of its 55 lay at the
+  east edge of slices 3, 4 and 5 (x = 206.9 to 207.36 um), top nets on M7
+  over the slice's 2.16 um edge strip, which its abstract leaves open,
+  coming down to M6 inside the slice's obstruction beside an M7 supply
+  strap at x = 208.026 um. Obstructing the strips for signal wires made it
+  worse (about 250 steady violations); the route stage now gives the
+  global route no M6 capacity over the strips instead, and that route had
+  not finished at this commit (`runs/rtl_5f56e90_layout.rst`, section 5).
+  Then the repair stage, finish, views, sign-off, the top's late change
+  and its sign-off, and `make signoff` from a clean clone. No top revision
+  of this RTL is signed off.
 - **Late-change stamp name**: `make checks` run with `OUT` set to a late
   change's folder warns "overriding recipe" for `stamps/eco.hash` and
   `7_final.odb`, since the flow's own repair stage and finish stage name
