@@ -133,24 +133,52 @@ if {$blocks ne ""} {
 
 # A slice's abstract obstructs its core only: strips of 2.16 um at its west
 # and east edges stay open, and its M6 supply pins end where the
-# obstruction does. Over the west slices' east strips an M7 supply strap
-# (from x = 208.026 um) leaves a few M7 tracks, and a net that the global
-# route takes down from M7 to M6 in a gcell on the strip gets its via
-# landing on the slice's obstruction and pins' ends, shorts that the
-# detailed route does not mend. Obstructing the strips for signal wires
-# left the nets no way down beside the straps at all. Instead the global
-# route gets no M6 capacity in the gcells over the strips, so that its
-# guides take such nets down in the column gap.
+# obstruction does. A top net running on M7 over a slice just inside the
+# obstruction's edge comes down to M6 there to reach the column gap, and
+# its via landing overlaps the obstruction and the pins' ends, shorts that
+# the detailed route does not mend. M7 is therefore obstructed for the
+# top's signal wires in a band from 0.5 um inside each edge of the slice's
+# obstruction to 72 nm (the spacing of wide metal) past it, so that a net
+# on M7 comes down either outside the slice or in the strip; the band
+# keeps 100 nm off the supply shapes on M7.
+proc supply_shapes {block layer_name} {
+  set shapes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          if {[[$sbox getTechLayer] getName] eq $layer_name} {
+            lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ne $layer_name} continue
+          lappend shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
 if {$blocks ne ""} {
   set block [ord::get_db_block]
-  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-  set edge_strips 0
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set shapes [supply_shapes $block M7]
+  set bands 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     # R0 and MX keep the master's x
     if {[$inst getOrient] ni {R0 MX}} {
-      error "route: [$inst getName] is [$inst getOrient]; the strips are drawn for R0 and MX"
+      error "route: [$inst getName] is [$inst getOrient]; the bands are drawn for R0 and MX"
     }
     set core {}
     foreach obs [$master getObstructions] {
@@ -162,22 +190,37 @@ if {$blocks ne ""} {
     }
     lassign $core core_left core_right
     set box [$inst getBBox]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    set y1 [expr {[$box yMax] / double($dbu)}]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    set west [expr {([$box xMin] + $core_left) / double($dbu)}]
-    set east [expr {([$box xMin] + $core_right) / double($dbu)}]
-    if {$west > $x0} {
-      set_global_routing_region_adjustment [list $x0 $y0 $west $y1] -layer M6 -adjustment 1.0
-      incr edge_strips
-    }
-    if {$east < $x1} {
-      set_global_routing_region_adjustment [list $east $y0 $x1 $y1] -layer M6 -adjustment 1.0
-      incr edge_strips
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    foreach {lo hi} [list \
+        [expr {[$box xMin] + $core_left - 72}] [expr {[$box xMin] + $core_left + 500}] \
+        [expr {[$box xMin] + $core_right - 500}] [expr {[$box xMin] + $core_right + 72}]] {
+      # Split the band around the supply shapes it meets
+      set pieces [list [list $lo $hi]]
+      foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sy1 <= $y0 || $sy0 >= $y1} continue
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece plo phi
+          if {$sx1 + 100 <= $plo || $sx0 - 100 >= $phi} {
+            lappend kept $piece
+            continue
+          }
+          if {$sx0 - 100 > $plo} { lappend kept [list $plo [expr {$sx0 - 100}]] }
+          if {$sx1 + 100 < $phi} { lappend kept [list [expr {$sx1 + 100}] $phi] }
+        }
+        set pieces $kept
+      }
+      foreach piece $pieces {
+        lassign $piece plo phi
+        if {$phi - $plo < 100} continue
+        odb::dbObstruction_create $block $m7 $plo $y0 $phi $y1
+        incr bands
+      }
     }
   }
-  puts "route: M6 capacity removed over $edge_strips slice edge strips"
+  puts "route: $bands M7 bands over the slices' obstruction edges"
 }
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_route.congestion.rpt -verbose
