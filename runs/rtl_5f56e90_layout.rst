@@ -266,17 +266,31 @@ database with ``make top-level-views``:
    strips obstructed clear of the        10         248 after the 5th (55, 102); stopped
    supply shapes (72 nm off the slice,
    100 nm off each supply shape)
-   no M6 global-route capacity over      12         see below
+   no M6 global-route capacity over      12         54 after the 5th (0, 38); stopped
    the strips
+   M7 obstructed in a band over each     14         see below
+   edge of the slice's obstruction
    ====================================  =========  ======================================
 
 The two obstructed routes held steady from the second pass and were
 stopped after the fourth and fifth; neither wrote its marker file, so the
 places of their shorts are not known. The second form left the nets going
 down from M7 beside the strap no M6 or M5 at all within the strip. The
-third form leaves the detailed router free and gives the global route no
-M6 capacity in the gcells (0.57 um) over each strip, so that its guides
-take such nets down in the column gap.
+third form left the detailed router free and gave the global route no
+M6 capacity in the gcells (0.57 um) over each strip; its global route had
+no overflow (setup +11.2 ps at SS, hold +20.0 ps at FF), and its detailed
+route gave the first form's counts again, 38 M6 shorts after every pass
+from the second to the fifth, so the guides were not the cause.
+
+The diagnostic database shows the route of one shorting net in full:
+``net15415`` goes up to M7 in the channel at x = 207.248 um, runs north on
+M7 over slice 3 to y = 152.144 um, comes down to M6 there (inside the
+obstruction, whose edge is at 207.36 um), jogs east to 207.44 um and back
+up to M7, and at y = 155.152 um goes down through M6 to M2 in the strip to
+its buffer at the column gap's edge. The fourth form obstructs M7 for the
+top's signal wires in a band from 0.5 um inside each edge of the slice's
+obstruction to 72 nm past it (100 nm off any supply shape; none lies
+there), so that a net on M7 comes down outside the slice or in the strip.
 
 6. Slice sign-off on the goals of this freeze
 =============================================

@@ -59,12 +59,14 @@ Open:
   M6 violations (32 shorts, 2 spacing). A route stopped after its sixth
   pass wrote its marker file: all 39 M6 violations of its 55 lay at the
   east edge of slices 3, 4 and 5 (x = 206.9 to 207.36 um), top nets on M7
-  over the slice's 2.16 um edge strip, which its abstract leaves open,
-  coming down to M6 inside the slice's obstruction beside an M7 supply
-  strap at x = 208.026 um. Obstructing the strips for signal wires made it
-  worse (about 250 steady violations); the route stage now gives the
-  global route no M6 capacity over the strips instead, and that route had
-  not finished at this commit (`runs/rtl_5f56e90_layout.rst`, section 5).
+  just inside the edge of the slice's obstruction coming down to M6 there,
+  beside the 2.16 um edge strip that its abstract leaves open and an M7
+  supply strap at x = 208.026 um. Obstructing the strips for signal wires made it
+  worse (about 250 steady violations), and taking M6 global-route capacity
+  off the strips left the same 38 shorts. The route stage now obstructs M7
+  for signal wires in a 0.57 um band over each edge of a slice's
+  obstruction; that route had not finished at this commit
+  (`runs/rtl_5f56e90_layout.rst`, section 5).
   Then the repair stage, finish, views, sign-off, the top's late change
   and its sign-off, and `make signoff` from a clean clone. No top revision
   of this RTL is signed off.
