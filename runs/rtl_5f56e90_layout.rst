@@ -268,8 +268,8 @@ database with ``make top-level-views``:
    100 nm off each supply shape)
    no M6 global-route capacity over      12         54 after the 5th (0, 38); stopped
    the strips
-   M7 obstructed in a band over each     14         see below
-   edge of the slice's obstruction
+   M7 obstructed in a band over each     14         9,067 after the 1st (111, 77);
+   edge of the slice's obstruction                  stopped in the 2nd at landing
    ====================================  =========  ======================================
 
 The two obstructed routes held steady from the second pass and were
@@ -290,7 +290,12 @@ up to M7, and at y = 155.152 um goes down through M6 to M2 in the strip to
 its buffer at the column gap's edge. The fourth form obstructs M7 for the
 top's signal wires in a band from 0.5 um inside each edge of the slice's
 obstruction to 72 nm past it (100 nm off any supply shape; none lies
-there), so that a net on M7 comes down outside the slice or in the strip.
+there), so that a net on M7 comes down outside the slice or in the strip. Its
+global route had no overflow (setup +11.6 ps at SS, hold +20.0 ps at FF).
+After its first pass it read 9,067 violations with 77 M6 shorts (the
+earlier forms: 107 to 284 after the first pass); the work of this session
+landed during its second pass, which stopped it, so whether the M6 shorts
+clear is not known. The next step is that route to its end.
 
 6. Slice sign-off on the goals of this freeze
 =============================================

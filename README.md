@@ -38,7 +38,7 @@ the `tdu_slice` and `tdu_slice_eco` rows of `runs/signoff.csv` are its
 |---|---|---|
 | `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 28 checks; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
 | `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
-| `lusk_tdu` | synthesis to the tree stage done; the detailed route stalled at 34 M6 violations, traced to nets coming down from M7 over the west slices' edge strips (Open, below); its route with the mend had not finished at this commit | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
+| `lusk_tdu` | synthesis to the tree stage done; the detailed route stalled at 34 M6 violations, traced to nets on M7 coming down to M6 just inside the west slices' obstruction edge (Open, below); routes with three mends tried, the last stopped in its second pass | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
 | `lusk_tdu_eco` | not started (needs the top's layout) | |
 
 The die-area goals of the locked limits are those of this RTL freeze:
@@ -65,8 +65,10 @@ Open:
   worse (about 250 steady violations), and taking M6 global-route capacity
   off the strips left the same 38 shorts. The route stage now obstructs M7
   for signal wires in a 0.57 um band over each edge of a slice's
-  obstruction; that route had not finished at this commit
-  (`runs/rtl_5f56e90_layout.rst`, section 5).
+  obstruction. Its first pass left 77 M6 shorts (107 to 284 in the earlier
+  forms); it was stopped in its second pass when this work landed, so
+  whether it converges is not known (`runs/rtl_5f56e90_layout.rst`,
+  section 5). Next: that route to its end.
   Then the repair stage, finish, views, sign-off, the top's late change
   and its sign-off, and `make signoff` from a clean clone. No top revision
   of this RTL is signed off.
