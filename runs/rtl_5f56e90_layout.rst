@@ -268,8 +268,8 @@ database with ``make top-level-views``:
    100 nm off each supply shape)
    no M6 global-route capacity over      12         54 after the 5th (0, 38); stopped
    the strips
-   M7 obstructed in a band over each     14         9,067 after the 1st (111, 77);
-   edge of the slice's obstruction                  stopped in the 2nd at landing
+   M7 obstructed in a band over each     14         9,067 after the 1st (111, 77); 1,034
+   edge of the slice's obstruction                  after the 2nd (1, 0); none after the 16th
    ====================================  =========  ======================================
 
 The two obstructed routes held steady from the second pass and were
@@ -292,10 +292,26 @@ top's signal wires in a band from 0.5 um inside each edge of the slice's
 obstruction to 72 nm past it (100 nm off any supply shape; none lies
 there), so that a net on M7 comes down outside the slice or in the strip. Its
 global route had no overflow (setup +11.6 ps at SS, hold +20.0 ps at FF).
-After its first pass it read 9,067 violations with 77 M6 shorts (the
-earlier forms: 107 to 284 after the first pass); the work of this session
-landed during its second pass, which stopped it, so whether the M6 shorts
-clear is not known. The next step is that route to its end.
+Its first run was stopped in its second pass when the work of a session
+landed. It was run again from the tree stage's database (``make
+TOP_THREADS=14 top-level-views``; the same global route and repair). Its
+detailed route read, pass by pass, 9,067, 1,034, 848, 84, 17, 10, 10, 4,
+3, 3, 3, 1, 1, 1, 1 and 0 violations: no M6 or M7 violation from the
+second pass on, the last three (M5 spacing) mended by the router's
+guide-tile passes, and none after the sixteenth, in 50 minutes of detailed
+routing on 14 threads (peak 23 GB). The stage's report on its own
+extraction::
+
+   6_route
+   cells        31413
+   flops        4364
+   utilization  60.4 %
+   timing       SS setup WNS 18.3 TNS 0.0 hold WNS 32.7 TNS 0.0 ps
+   timing       FF setup WNS 185.9 TNS 0.0 hold WNS 13.5 TNS 0.0 ps
+   clock slew: 7044 pins, worst 105.5 ps, 24 over 80 ps
+
+The routed tree's slew is over the project's 80 ps at 24 pins, as in the
+builds of release 1.1 (the project's clock-slew check, README, Open).
 
 6. Slice sign-off on the goals of this freeze
 =============================================
@@ -332,6 +348,5 @@ on its line of this RTL.
 8. Not run
 ==========
 
-The top's detailed route to the end, its repair stage, finish, views and
-sign-off; the top's late change and its sign-off; ``make signoff`` from a
+The top's repair stage, finish, views and sign-off; the top's late change and its sign-off; ``make signoff`` from a
 clean clone.

@@ -38,7 +38,7 @@ the `tdu_slice` and `tdu_slice_eco` rows of `runs/signoff.csv` are its
 |---|---|---|
 | `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 28 checks; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
 | `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
-| `lusk_tdu` | synthesis to the tree stage done; the detailed route stalled at 34 M6 violations, traced to nets on M7 coming down to M6 just inside the west slices' obstruction edge (Open, below); routes with three mends tried, the last stopped in its second pass | tree stage: setup +28.8 ps, hold +7.7 ps at FF (estimates); global route: setup +11.4 ps |
+| `lusk_tdu` | routed with no violation (the route stage obstructs M7 for signal wires over each edge of a slice's obstruction); repair stage, finish, views and sign-off not yet run | route stage, own extraction: setup +18.3 ps at SS, hold +13.5 ps at FF; clock slew 105.5 ps, 24 pins over 80 ps |
 | `lusk_tdu_eco` | not started (needs the top's layout) | |
 
 The die-area goals of the locked limits are those of this RTL freeze:
@@ -55,23 +55,15 @@ round split ten nets and the third found none.
 
 Open:
 
-- **Top route of the RTL of `5f56e90`**: the detailed route stalled at 34
-  M6 violations (32 shorts, 2 spacing). A route stopped after its sixth
-  pass wrote its marker file: all 39 M6 violations of its 55 lay at the
-  east edge of slices 3, 4 and 5 (x = 206.9 to 207.36 um), top nets on M7
-  just inside the edge of the slice's obstruction coming down to M6 there,
-  beside the 2.16 um edge strip that its abstract leaves open and an M7
-  supply strap at x = 208.026 um. Obstructing the strips for signal wires made it
-  worse (about 250 steady violations), and taking M6 global-route capacity
-  off the strips left the same 38 shorts. The route stage now obstructs M7
-  for signal wires in a 0.57 um band over each edge of a slice's
-  obstruction. Its first pass left 77 M6 shorts (107 to 284 in the earlier
-  forms); it was stopped in its second pass when this work landed, so
-  whether it converges is not known (`runs/rtl_5f56e90_layout.rst`,
-  section 5). Next: that route to its end.
-  Then the repair stage, finish, views, sign-off, the top's late change
-  and its sign-off, and `make signoff` from a clean clone. No top revision
-  of this RTL is signed off.
+- **Top of the RTL of `5f56e90`**: routed with no violation. A first
+  route stalled at 34 M6 shorts, top nets on M7 just inside the edge of a
+  west slice's obstruction coming down to M6 there; the route stage now
+  obstructs M7 for signal wires in a 0.57 um band over each edge of a
+  slice's obstruction, and its detailed route ended clean after 16 passes
+  (`runs/rtl_5f56e90_layout.rst`, section 5). The repair stage, finish,
+  views and sign-off, the top's late change and its sign-off, and `make
+  signoff` from a clean clone have not run. No top revision of this RTL is
+  signed off.
 - **Late-change stamp name**: `make checks` run with `OUT` set to a late
   change's folder warns "overriding recipe" for `stamps/eco.hash` and
   `7_final.odb`, since the flow's own repair stage and finish stage name
