@@ -313,6 +313,14 @@ extraction::
 The routed tree's slew is over the project's 80 ps at 24 pins, as in the
 builds of release 1.1 (the project's clock-slew check, README, Open).
 
+The repair stage ran next in the same make. It added or resized 421
+cells and routed all 30,290 signal nets again; its first detailed route
+read 9,112, 863, 490, 55, 33 and 28 violations after its first six passes,
+none on M6. The session ended before the stage did, and the build folder,
+outside the repository, did not survive the machine's restart, so no
+database of this build is left. The layout of this RTL is built again by
+``make signoff`` from a clean clone (``runs/rtl_5f56e90_build.rst``).
+
 6. Slice sign-off on the goals of this freeze
 =============================================
 
@@ -348,5 +356,6 @@ on its line of this RTL.
 8. Not run
 ==========
 
-The top's repair stage, finish, views and sign-off; the top's late change and its sign-off; ``make signoff`` from a
-clean clone.
+In this build folder: the top's repair stage to its end, finish, views
+and sign-off; the top's late change and its sign-off. ``make signoff``
+from a clean clone is recorded in ``runs/rtl_5f56e90_build.rst``.

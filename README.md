@@ -17,8 +17,10 @@ edges and at the notch.*
 
 ## Status
 
-**The RTL is frozen at commit `5f56e90`. Both slice revisions of its
-layout are SIGNOFF PASS; the top's revisions are not laid out yet.** That commit mends two faults of the RTL of release 1.1: binning lost
+**The RTL is frozen at commit `5f56e90`. No revision of its layout is
+signed off now: both slice revisions were SIGNOFF PASS in a build whose
+folder is lost, and the top's were not laid out to the end. `make signoff`
+from a clean clone of commit `76877a0` is building all four.** That commit mends two faults of the RTL of release 1.1: binning lost
 cycles of pipe 1 when both pipes needed a block in one slice (the free list
 now gives two blocks per cycle and each pipe's pair buffer holds four
 entries), and `STATUS.idle` read 1 between a batch's markers and its drain.
@@ -28,17 +30,22 @@ Commit `5675ff6` bounds `presetn` to the APB outputs and its synchronizer by
 the former RTL (Lusk-TDU Specification, Tables 31 and 34), and
 `make check-reset-bound` judges the reset bound.
 
-The layout of this RTL was built stage by stage in one build folder
-(`runs/rtl_5f56e90_layout.rst`); `make signoff` from a clean clone has not
-run on it. Figures from that folder, with the flow of commit `4721249`;
-the `tdu_slice` and `tdu_slice_eco` rows of `runs/signoff.csv` are its
-`--record` rows, and the top's rows there are still release 1.1's:
+The layout of this RTL was first built stage by stage in one build
+folder (`runs/rtl_5f56e90_layout.rst`). That folder, outside the
+repository, did not survive a restart of the machine while the top's
+repair stage ran, so none of its databases is left. Its figures, with the
+flow of commit `4721249` and the top's route stage of commit `c71128a`,
+stand below as that build's; the `tdu_slice` and `tdu_slice_eco` rows of
+`runs/signoff.csv` are its `--record` rows, and the top's rows there are
+still release 1.1's. `make signoff` from a clean clone of `76877a0`
+(`runs/rtl_5f56e90_build.rst`) builds every stage again from synthesis
+and is running:
 
 | Revision | State | Figures |
 |---|---|---|
 | `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 28 checks; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
 | `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
-| `lusk_tdu` | routed with no violation (the route stage obstructs M7 for signal wires over each edge of a slice's obstruction); repair stage, finish, views and sign-off not yet run | route stage, own extraction: setup +18.3 ps at SS, hold +13.5 ps at FF; clock slew 105.5 ps, 24 pins over 80 ps |
+| `lusk_tdu` | routed with no violation (the route stage obstructs M7 for signal wires over each edge of a slice's obstruction); the repair stage had not ended when the folder was lost; finish, views and sign-off not run | route stage, own extraction: setup +18.3 ps at SS, hold +13.5 ps at FF; clock slew 105.5 ps, 24 pins over 80 ps |
 | `lusk_tdu_eco` | not started (needs the top's layout) | |
 
 The die-area goals of the locked limits are those of this RTL freeze:
@@ -61,9 +68,10 @@ Open:
   obstructs M7 for signal wires in a 0.57 um band over each edge of a
   slice's obstruction, and its detailed route ended clean after 16 passes
   (`runs/rtl_5f56e90_layout.rst`, section 5). The repair stage, finish,
-  views and sign-off, the top's late change and its sign-off, and `make
-  signoff` from a clean clone have not run. No top revision of this RTL is
-  signed off.
+  views and sign-off and the top's late change and its sign-off have not
+  run to their end; `make signoff` from a clean clone of `76877a0` is
+  running them. No revision of this RTL is signed off in a build that
+  still exists.
 - **Late-change stamp name**: `make checks` run with `OUT` set to a late
   change's folder warns "overriding recipe" for `stamps/eco.hash` and
   `7_final.odb`, since the flow's own repair stage and finish stage name
