@@ -209,7 +209,10 @@ release 1.1.
        launches it at its pin for the synchronizer's bound (Lusk-TDU
        Integration Notes, section 3.2).
      - ``make check-reset-bound`` on both top revisions, and sign-off's
-       timing. ``make check-reset-bound-bad`` fails on the former lines.
+       timing; the reserved bits ``apb_rdata[31:16]``, which synthesis
+       ties low, pass as constants traced to their tie cells. ``make
+       check-reset-bound-bad`` fails on the former lines, and on two read
+       bits with neither a path from ``presetn`` nor a tie cell.
 
 
 2. Noted without a fault

@@ -160,6 +160,13 @@ check-reset-bound:
 RESET_BOUND_CASE = DESIGN=reset_bound OUT=$(CHECK_OUT)/bad/reset_bound VT_LIST="$(VT_LIST)" MACROS= BLOCKS= \
   BLOCK_VIEWS= CHECK_VERILOG=tests/cases/reset_bound.v CHECK_TOP=reset_bound CHECK_CORNERS=SS CHECK_ESTIMATE=1
 RESET_BOUND_ITEMS := $(addprefix reset_bound/presetn/,apb_ready apb_slverr apb_irq apb_rdata[0] apb_rdata[31])
+# The same netlist with apb_rdata[31:16] tied low through buffers or an
+# inverter, as synthesis ties the reserved bits, and two bits with neither
+# a path from presetn nor a constant: those two must fail, the tied bits
+# pass as constants.
+RESET_BOUND_TIED_CASE   = $(subst tests/cases/reset_bound.v,tests/cases/reset_bound_tied.v,$(RESET_BOUND_CASE))
+RESET_BOUND_TIED_FAILS  := $(addprefix reset_bound/presetn/,apb_rdata[14] apb_rdata[15])
+RESET_BOUND_TIED_PASSES := $(addprefix reset_bound/presetn/,apb_rdata[16] apb_rdata[17] apb_rdata[31])
 
 check-reset-bound-bad:
 	@mkdir -p $(CHECK_OUT)/bad
@@ -170,6 +177,15 @@ check-reset-bound-bad:
 	@tail -1 $(CHECK_OUT)/bad/reset_bound_top_sdc.log | grep -qx 'CHECK PASS' || \
 	  { echo "$@: the top's SDC fails on the same netlist, log $(CHECK_OUT)/bad/reset_bound_top_sdc.log"; exit 1; }
 	@echo "$@: the top's SDC passes on the same netlist"
+	-env $(RESET_BOUND_TIED_CASE) CHECK_SDC=constraints/$(CHECK_SDC_STEM)_func.sdc $(RESET_BOUND) \
+	  > $(CHECK_OUT)/bad/reset_bound_tied.log 2>&1
+	$(call expect_failure,$@,$(CHECK_OUT)/bad/reset_bound_tied.log,$(RESET_BOUND_TIED_FAILS))
+	@for item in $(RESET_BOUND_TIED_PASSES); do \
+	  grep -qF -- "PASS $$item: no path from presetn: constant 0 from " $(CHECK_OUT)/bad/reset_bound_tied.log || \
+	    { echo "$@: $$item is not passed as a constant, log $(CHECK_OUT)/bad/reset_bound_tied.log"; exit 1; }; done
+	@[ $$(grep -c '^FAIL ' $(CHECK_OUT)/bad/reset_bound_tied.log) = 2 ] || \
+	  { echo "$@: other items than $(RESET_BOUND_TIED_FAILS) fail, log $(CHECK_OUT)/bad/reset_bound_tied.log"; exit 1; }
+	@echo "$@: the tied read bits pass as constants, the ungated ones fail"
 
 # ----------------------------------------------------------------------
 # Targets of the specification that sign-off does not measure

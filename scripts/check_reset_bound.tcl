@@ -264,6 +264,73 @@ proc judge {report reset endpoint} {
   return [list 1 [format "%s, widest %s, worst slack %.1f ps" $count [lindex $best 1] $worst_slack]]
 }
 
+# An output that the netlist ties to a constant has no path from any
+# input, so it has no reset path to bound: synthesis ties the reserved
+# bits of apb_rdata low, through the port buffer. Returns "value chain"
+# when the port's net is driven, through buffers and inverters only
+# (by their Liberty functions), by a cell with no input whose Liberty
+# function is a constant, and an empty list for any other driver: a
+# second driver, an input port, a gate or no driver at all.
+proc tied_constant {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set net [$bterm getNet]
+  set invert 0
+  set chain {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] in {INPUT INOUT}} {
+        return {}
+      }
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] in {OUTPUT INOUT}} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return {}
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set lib_pin [lindex [get_lib_pins -quiet */$master/[[$driver getMTerm] getName]] 0]
+    if {$lib_pin eq ""} {
+      return {}
+    }
+    set function [$lib_pin function]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT"} {
+        lappend inputs $iterm
+      }
+    }
+    lappend chain "$master [$inst getName]"
+    if {![llength $inputs] && $function in {0 1}} {
+      return [list [expr {$function ^ $invert}] [join [lreverse $chain] " through "]]
+    }
+    if {[llength $inputs] != 1} {
+      return {}
+    }
+    set input [lindex $inputs 0]
+    set pin [[$input getMTerm] getName]
+    if {$function eq "!$pin"} {
+      set invert [expr {!$invert}]
+    } elseif {$function ne $pin} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
 dict for {reset outputs} $gated {
   set port [get_ports -quiet $reset]
   if {![llength $port]} {
@@ -294,6 +361,14 @@ dict for {reset outputs} $gated {
       -group_path_count $path_limit -endpoint_path_count $path_limit -digits 3
     set report [sta::redirect_string_end]
     lassign [judge $report $reset [string map {\\ ""} $name]] ok text
+    if {!$ok && $text eq "no path from $reset" && $name in $outputs} {
+      set tied [tied_constant $name]
+      if {[llength $tied]} {
+        lassign $tied value chain
+        set ok 1
+        set text "no path from $reset: constant $value from $chain, no path to bound"
+      }
+    }
     item reset_bound/$reset/$name $ok $text
     if {!$ok} {
       puts $report

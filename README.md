@@ -28,7 +28,8 @@ Commit `5675ff6` bounds `presetn` to the APB outputs and its synchronizer by
 1.111 ns from the pin in the constraints of both top revisions. The bench's
 `dwell`, `next_batch`, `random` and `errors` runs gained the cases that fail on
 the former RTL (Lusk-TDU Specification, Tables 31 and 34), and
-`make check-reset-bound` judges the reset bound.
+`make check-reset-bound` judges the reset bound (the reserved read bits,
+which synthesis ties low, pass as constants traced to their tie cells).
 
 The layout of this RTL was first built stage by stage in one build
 folder (`runs/rtl_5f56e90_layout.rst`). That folder, outside the
