@@ -37,9 +37,67 @@ folder was written.
 2. Top, base revision: layout
 =============================
 
-The top's layout started at 04:33 on 12 threads, beside the slice's
-late change on 4. Its global route read as in the stage-by-stage build
-(setup +11.6 ps at SS, hold +20.0 ps at FF, 141 hold buffers), and its
-detailed route's first pass 9,067 violations, the same count.
+The top's layout ran from 04:33 to 07:58 on 12 threads, beside the
+slice's late change on 4. Its global route read as in the stage-by-stage
+build (setup +11.6 ps at SS, hold +20.0 ps at FF, 141 hold buffers), and
+its detailed route (05:00 to 06:01) read the same counts pass by pass,
+9,067 after the first and none after the sixteenth. Its report on its own
+extraction equals that build's (section 5 there): setup +18.3 ps and hold
++32.7 ps at SS, setup +185.9 ps and hold +13.5 ps at FF.
+
+The repair stage (06:01 to 07:51) repaired one clock net for slew
+(``clock_tap_remote_4_net``, 105.5 ps at its loads), added or resized
+421 cells and routed all 30,290 signal nets again; its detailed route
+read 9,112, 863, 490, 55, 33, 28, 28, 4, 4, 4, 4, 2, 2, 2, 2 and 0
+violations. Its second round split 14 output ports over 112.5 ps
+(``apb_ready``, ``eng3_ref_data[39]``, ``scan_out[13]`` among them),
+changed 208 cells and routed 399 nets with no violation after the sixth
+pass; the third found no slow net. The finish stage's report on its own
+extraction::
+
+   7_final
+   cells        32017
+   flops        4364
+   cell_area    4334.9 um2
+   slvt_share   1.1 %
+   utilization  60.5 %
+   timing       SS setup WNS 41.6 TNS 0.0 hold WNS 42.0 TNS 0.0 ps
+   timing       FF setup WNS 205.4 TNS 0.0 hold WNS 4.2 TNS 0.0 ps
+   clock network pins 7066, worst slew 59.2 ps at SS, 0 over 80 ps
+
+.. image:: lusk_tdu_5f56e90_final.png
+
+``lusk_tdu_5f56e90_final.png``: the top's final placement, drawn by
+``flow/layout_image.py`` from ``reports/7_final.boxes`` (cells by unit,
+flops darker, slices grey, keep-outs outlined red).
+
+3. Top, base revision: checks
+=============================
+
+``make checks`` on the top, run by the build at 07:58, failed one check,
+the reset bound, at 16 items::
+
+   FAIL reset_bound/presetn/apb_rdata[16]: no path from presetn
+   ...
+   FAIL reset_bound/presetn/apb_rdata[31]: no path from presetn
+   CHECK FAIL: 16 items
+
+The register file reads 0 in bits 31 to 16 of every register, and
+synthesis ties those outputs low: each is a ``TIELOx1`` through a
+``BUFx2`` to the port, so no path runs from ``presetn`` to it and nothing
+is left to bound. Commit ``d748101`` traces such an output through
+buffers and inverters to a tie cell and passes it as a constant; any
+other output with no path still fails, as ``make check-reset-bound-bad``
+shows on ``tests/cases/reset_bound_tied.v``. The clone was brought to that
+commit (records, the check and its case change; no layout input) and
+the top's checks were run again at 08:25.
+
+The top's late change needs the parasitics of the top's sign-off run,
+which that run wrote in its first two minutes, and its DRC takes about an
+hour more. To start the late change then, the make processes of the build
+were ended at 07:59 (the steps they had started ran on), and the remaining
+steps run by their own recipes, in the same order. The late change's first
+start was stopped by the kernel for memory at 08:09, beside the sign-off
+run's parallel items (18.9 GB resident); it was started again at 08:16.
 
 The build is running; this record is written as its steps end.
