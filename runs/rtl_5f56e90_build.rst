@@ -100,4 +100,22 @@ steps run by their own recipes, in the same order. The late change's first
 start was stopped by the kernel for memory at 08:09, beside the sign-off
 run's parallel items (18.9 GB resident); it was started again at 08:16.
 
-The build is running; this record is written as its steps end.
+4. End of the build
+===================
+
+The sign-off run of the top's base revision, with ``--record``, ended
+at about 08:50 with ``SIGNOFF PASS lusk_tdu: 29 passed``, and the
+slice's late change, its sign-off run (``SIGNOFF PASS``, 29 checks),
+``make check-eco-changes`` (186 of 39,291 instances, 0.47%) and its
+checks had passed before that. The top's late change was in the first
+detailed route of its first round (278 of 32,017 instances changed,
+31,551 nets to route again, 8,854 violations after the first pass) when
+the session's runs were ended, before its end.
+
+The machine was then replaced. Neither the build folder nor the clone
+survived, so the ``--record`` rows of that build were never copied into
+``runs/signoff.csv``, no report of it is left to quote beyond the lines
+above, and the top's hand-off step and late change did not run. Nothing
+of this build stands as a sign-off of the present design; ``make
+signoff`` from a clean clone of commit ``3f65f66``
+(``runs/rtl_5f56e90_build2.rst``) builds all four revisions again.
