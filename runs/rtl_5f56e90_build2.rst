@@ -28,4 +28,45 @@ every check (SLVT 0.6%, hold buffers 4.3% of cell area, utilization
 layout started at 01:30 on 12 threads, and the slice's late change at
 01:41 on 4.
 
+2. Top, base revision: layout
+=============================
+
+The top's layout ran from 01:30 on 12 threads, beside the slice's late
+change on 4. Its tree stage ended at 01:57 and its route stage from then
+to 03:03, with the counts of the earlier builds: at global route setup
++11.6 ps and hold +35.2 ps at SS, hold +20.0 ps at FF, 141 hold buffers;
+the detailed route's violations pass by pass::
+
+   9067 1034 848 84 17 10 10 4 3 3 3 1 1 1 1 0
+
+and on its own extraction setup +18.3 ps and hold +32.7 ps at SS, setup
++185.9 ps and hold +13.5 ps at FF, clock slew 105.5 ps at worst with 24
+tree pins over 80 ps (the repair stage's clock repair takes them).
+
+3. Slice, late change
+=====================
+
+The slice's late change ran from 01:41 to 04:31 on 4 threads, beside the
+top's layout. Its first round added 150 cells, resized 18 and moved 8,
+and routed the signal nets again; the second split 10 slow nets and
+routed 20 nets again with no violation; the third found no net to
+split. Its sign-off run, with ``--record``, ended at 04:51::
+
+   PASS  electrical   13 of 13 items passed, 145 s
+   PASS  slack        36 of 36 items passed, 151 s
+   PASS  frozen       6 of 6 items passed, 207 s
+   PASS  clocks       10 of 10 items passed, 311 s
+   SIGNOFF PASS tdu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +14.1 ps at SS, hold +2.0 ps at FF with 10 ps of uncertainty,
+IR drop 0.409%, 5,689.2 um2 of cells: the figures of the rows already in
+``runs/signoff.csv``, which the ``--record`` run left unchanged. ``make
+check-eco-changes``::
+
+   PASS eco_changes/changed: 186 of 39291 instances (0.47%, at most 3%): 160 added, 18 resized, 8 moved
+
+``make checks`` ended "checks: every check as expected" (clock slew
+65.7 ps at SS, skew 56.9 ps at SS and 35.0 ps at FF, hold buffers 4.3% of
+cell area), and the hand-off folder was written.
+
 The build is running; this record is written as its steps end.
