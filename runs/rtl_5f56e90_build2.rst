@@ -69,4 +69,33 @@ check-eco-changes``::
 65.7 ps at SS, skew 56.9 ps at SS and 35.0 ps at FF, hold buffers 4.3% of
 cell area), and the hand-off folder was written.
 
+4. Top, base revision: repair stage and finish
+==============================================
+
+The repair stage ran from 03:03 to about 05:00. Its first round repaired
+no clock net for slew, and routed again 799 nets with changed pins and
+the 30,290 other signal nets; its detailed route read::
+
+   9112 863 490 55 33 28 28 4 4 4 4 2 2 2 2 0
+
+The second round split 14 slow nets, changed 208 cells and routed 399
+nets again with no violation; the third found no slow net. The finish
+stage wrote ``7_final.odb`` at 05:05, and its report on its own
+extraction::
+
+   7_final
+   cells        32017
+   flops        4364
+   cell_area    4334.9 um2
+   slvt_share   1.1 %
+   utilization  60.5 %
+   timing       SS setup WNS 41.6 TNS 0.0 hold WNS 42.0 TNS 0.0 ps
+   timing       FF setup WNS 205.4 TNS 0.0 hold WNS 4.2 TNS 0.0 ps
+   clock slew: 7066 pins, worst 59.2 ps, 0 over 80 ps
+
+These equal the build of ``76877a0``, and the placement picture drawn by
+``flow/layout_image.py`` from this build's ``7_final.boxes`` is byte for
+byte the one committed from that build, ``runs/lusk_tdu_5f56e90_final.png``.
+The top's sign-off run and ``make checks`` started at about 05:10.
+
 The build is running; this record is written as its steps end.
