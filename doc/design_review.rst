@@ -212,7 +212,11 @@ release 1.1.
        timing; the reserved bits ``apb_rdata[31:16]``, which synthesis
        ties low, pass as constants traced to their tie cells. ``make
        check-reset-bound-bad`` fails on the former lines, and on two read
-       bits with neither a path from ``presetn`` nor a tie cell.
+       bits with neither a path from ``presetn`` nor a tie cell. In the
+       build of commit ``3f65f66`` (``runs/rtl_5f56e90_build2.rst``) the
+       top's base passes it (worst slack 251.5 ps, at ``apb_rdata[7]``)
+       and sign-off's timing; the late change's layout did not finish
+       there, so that revision is not yet judged.
 
 
 2. Noted without a fault

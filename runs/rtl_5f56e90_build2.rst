@@ -98,4 +98,48 @@ These equal the build of ``76877a0``, and the placement picture drawn by
 byte the one committed from that build, ``runs/lusk_tdu_5f56e90_final.png``.
 The top's sign-off run and ``make checks`` started at about 05:10.
 
-The build is running; this record is written as its steps end.
+5. Top, base revision: sign-off and checks
+==========================================
+
+``make checks`` ended "checks: every check as expected" at about 05:28.
+Among them the reset bound, of which the tightest lines are::
+
+   PASS reset_bound/presetn/apb_rdata[7]: 8 paths, widest pclk start, path group pclk, output delay 4000.0 ps, 1111.0 ps from the pin, worst slack 251.5 ps
+   PASS reset_bound/presetn/apb_rdata[30]: no path from presetn: constant 0 from TIELOx1_ASAP7_75t_L _40698__17 through BUFx2_ASAP7_75t_L _40698_, no path to bound
+   PASS reset_bound/presetn/apb_rst_n_reg/RESETN: 8 paths, widest apb_reset_virtual start, max delay, output delay 0.0 ps, 1111.0 ps from the pin, worst slack 1097.4 ps
+   PASS reset_bound/rst_n/eng0_ready: 4 paths, widest clk start, max delay, output delay 550.0 ps, 561.0 ps from the pin, worst slack 234.8 ps
+
+(37 endpoints of ``presetn``: 19 APB outputs with a path, 16 reserved
+read bits tied low, and its synchronizer's two registers), and::
+
+   PASS clock_slew/func/SS: worst 59.2 ps at u_xbar.in_first\[0\]_reg/CLK, 0 of 6758 pins over 80 ps
+   PASS setup/SS: WNS 23.2 ps, TNS 0.0 ps
+   PASS hold/SS: WNS 25.1 ps, TNS 0.0 ps
+   PASS hold/FF: WNS 4.2 ps, TNS 0.0 ps
+   PASS flat_clock_skew/SS: 90.8 ps (limit 100), earliest u_xbar.queue[1874]_reg/CLK, latest u_slice0/u_free_list.g_link[87].link[5]_reg/CLK, 0 clock pins without arrival
+   PASS flat_clock_skew/FF: 63.5 ps (limit 100), ...
+   PASS hold_share: 4.2% of cell area (2473 hold* cells, 180.3 of 4334.9 um2, limit 10%)
+
+The sign-off run, with ``--record``, ended at 05:49::
+
+   PASS  slack        33 of 33 items passed, 92 s
+   PASS  clocks       16 of 16 items passed, 262 s
+   PASS  ir           2 of 2 items passed, 686 s
+   PASS  mutants      2 of 2 items passed, 1304 s
+   PASS  drc          3 of 3 items passed, 2202 s
+   SIGNOFF PASS lusk_tdu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures, now the ``lusk_tdu`` rows of ``runs/signoff.csv``:
+setup +41.6 ps, hold +4.2 ps, 4,334.87 um2 of cells, 22,819 cells
+synthesized, 225,297 um2 of die, 17 exceptions over 583 endpoints,
+475,765 um of wire, 280.6 mW. IR drop 0.833% on VDD (5.25 mV at
+``u_slice3``) and 0.816% on VSS; the mutant item caught 96.7% of all and
+80% of control mutants. The hand-off folder was written at 05:50.
+
+6. Top, late change
+===================
+
+The top's late change started at 05:50 on 12 threads, after the top's
+sign-off run as ``make signoff`` orders it. It takes about two and a
+half hours and its sign-off about one more, so it does not end within
+this session; its result is not recorded here.

@@ -439,3 +439,30 @@ column.
      - 34
      - n/a
      - `rtl_5f56e90_layout.rst`
+   * - tdu_slice
+     - Build of commit ``3f65f66`` from an empty folder (``make signoff``): GDS; SIGNOFF PASS, 28 checks, ``--record``; ``make checks`` pass
+     - +23.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 5,664.1
+     - `rtl_5f56e90_build2.rst`
+   * - tdu_slice_eco
+     - Build of commit ``3f65f66``: late change (round 2 split ten nets, round 3 none); SIGNOFF PASS, 29 checks, ``--record``; 186 changed instances (0.47%); ``make checks`` pass
+     - +14.1
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 5,689.2
+     - `rtl_5f56e90_build2.rst`
+   * - lusk_tdu
+     - Build of commit ``3f65f66``: route clean after 16 passes, repair stage routed every signal net again (clean), 14 ports split; SIGNOFF PASS, 29 checks, ``--record``; ``make checks`` pass (reset bound, flat skew 90.8 ps at SS)
+     - +41.6
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,334.9
+     - `rtl_5f56e90_build2.rst`

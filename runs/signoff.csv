@@ -2,19 +2,19 @@ name,figure,value
 lusk_tdu,bench_bin_stall_cycles,0
 lusk_tdu,bench_drain_refs_per_cycle,7.946
 lusk_tdu,bench_first_ref_cycles,9
-lusk_tdu,cell_area_um2,4587.6
-lusk_tdu,core_area_um2,207510
-lusk_tdu,die_area_um2,208167
-lusk_tdu,excepted_endpoints,562
-lusk_tdu,exceptions,16
-lusk_tdu,hold_slack_ns,0.018233
+lusk_tdu,cell_area_um2,4334.87
+lusk_tdu,core_area_um2,224611
+lusk_tdu,die_area_um2,225297
+lusk_tdu,excepted_endpoints,583
+lusk_tdu,exceptions,17
+lusk_tdu,hold_slack_ns,0.004207
 lusk_tdu,max_delays_ns,1.111
 lusk_tdu,period_ns,1.111
-lusk_tdu,power_mw,281.141
-lusk_tdu,setup_slack_ns,0.018681
-lusk_tdu,synth_cells,22906
-lusk_tdu,timed_endpoints,19976
-lusk_tdu,wire_length_um,517551
+lusk_tdu,power_mw,280.645
+lusk_tdu,setup_slack_ns,0.041576
+lusk_tdu,synth_cells,22819
+lusk_tdu,timed_endpoints,19992
+lusk_tdu,wire_length_um,475765
 lusk_tdu_eco,bench_bin_stall_cycles,0
 lusk_tdu_eco,bench_drain_refs_per_cycle,7.946
 lusk_tdu_eco,bench_first_ref_cycles,9

@@ -8,46 +8,57 @@ primitive references in stamp order over credit-based ports. It is built in
 ASAP7 at 900 MHz as a hardened slice, `tdu_slice` (8 copies, 5 SRAMs each),
 under an L-shaped top, `lusk_tdu`.
 
-![lusk_tdu, RTL of commit 5f56e90, placed](runs/lusk_tdu_5f56e90_place.png)
+![lusk_tdu, RTL of commit 5f56e90, final layout](runs/lusk_tdu_5f56e90_final.png)
 
-*`lusk_tdu` on the RTL of commit `5f56e90`, placed (`make top-place` in the
-build folder of `runs/rtl_5f56e90_layout.rst`): eight slices (grey) in the L,
-the top's own logic in slot A2 and the column gap, pins on the south and west
-edges and at the notch.*
+*`lusk_tdu` on the RTL of commit `5f56e90` after the finish stage, in the
+build of `3f65f66`: eight slices (grey) in the L, the top's own logic in
+slot A2 and the column gap, pins on the south and west edges and at the
+notch.*
 
 ## Status
 
-**The RTL is frozen at commit `5f56e90`. No revision of its layout is
-signed off now: both slice revisions were SIGNOFF PASS in a build whose
-folder is lost, and the top's were not laid out to the end. `make signoff`
-from a clean clone of commit `76877a0` is building all four.** That commit mends two faults of the RTL of release 1.1: binning lost
-cycles of pipe 1 when both pipes needed a block in one slice (the free list
-now gives two blocks per cycle and each pipe's pair buffer holds four
-entries), and `STATUS.idle` read 1 between a batch's markers and its drain.
-Commit `5675ff6` bounds `presetn` to the APB outputs and its synchronizer by
-1.111 ns from the pin in the constraints of both top revisions. The bench's
-`dwell`, `next_batch`, `random` and `errors` runs gained the cases that fail on
-the former RTL (Lusk-TDU Specification, Tables 31 and 34), and
-`make check-reset-bound` judges the reset bound (the reserved read bits,
-which synthesis ties low, pass as constants traced to their tie cells).
+**The RTL is frozen at commit `5f56e90`, and it is not signed off as a
+whole: in `make signoff` from a clean clone of commit `3f65f66`
+(`runs/rtl_5f56e90_build2.rst`), `tdu_slice`, `tdu_slice_eco` and
+`lusk_tdu` are SIGNOFF PASS with `--record` and pass the project's
+checks, and the top's late change, `lusk_tdu_eco`, has not been laid out
+to its end. The last layout finished and signed off in all four
+revisions is release 1.1, commit `a0b5b88`, whose RTL is the one before
+these mends.** Commit `5f56e90` mends two faults of the RTL of release
+1.1: binning lost cycles of pipe 1 when both pipes needed a block in one
+slice (the free list now gives two blocks per cycle and each pipe's pair
+buffer holds four entries), and `STATUS.idle` read 1 between a batch's
+markers and its drain. Commit `5675ff6` bounds `presetn` to the APB
+outputs and its synchronizer by 1.111 ns from the pin in the constraints
+of both top revisions. The bench's `dwell`, `next_batch`, `random` and
+`errors` runs gained the cases that fail on the former RTL (Lusk-TDU
+Specification, Tables 31 and 34), and `make check-reset-bound` judges the
+reset bound (the reserved read bits, which synthesis ties low, pass as
+constants traced to their tie cells).
 
-The layout of this RTL was first built stage by stage in one build
-folder (`runs/rtl_5f56e90_layout.rst`). That folder, outside the
-repository, did not survive a restart of the machine while the top's
-repair stage ran, so none of its databases is left. Its figures, with the
-flow of commit `4721249` and the top's route stage of commit `c71128a`,
-stand below as that build's; the `tdu_slice` and `tdu_slice_eco` rows of
-`runs/signoff.csv` are its `--record` rows, and the top's rows there are
-still release 1.1's. `make signoff` from a clean clone of `76877a0`
-(`runs/rtl_5f56e90_build.rst`) builds every stage again from synthesis
-and is running:
+The build of `3f65f66` ran every stage from synthesis in an empty build
+folder, from 00:43 on 30 December, with `SIGNOFF_JOBS=3
+SIGNOFF_CORES=10 SLICE_THREADS=14 SLICE_ECO_THREADS=4
+TOP_LAYOUT_THREADS=12`. Its state:
 
-| Revision | State | Figures |
+| Revision | State in the build of `3f65f66` | Figures (sign-off) |
 |---|---|---|
-| `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 28 checks; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%, clock slew 65.7 ps, skew 58.0 ps at SS |
-| `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass (clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3%) | setup +14.1 ps at SS, hold +2.0 ps at FF at 10 ps, IR 0.409%, no data net over 110 ps on the late change's own extraction |
-| `lusk_tdu` | routed with no violation (the route stage obstructs M7 for signal wires over each edge of a slice's obstruction); the repair stage had not ended when the folder was lost; finish, views and sign-off not run | route stage, own extraction: setup +18.3 ps at SS, hold +13.5 ps at FF; clock slew 105.5 ps, 24 pins over 80 ps |
-| `lusk_tdu_eco` | not started (needs the top's layout) | |
+| `tdu_slice` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 28 checks; `make checks` all pass | setup +23.2 ps, hold +5.7 ps, IR 0.408%; clock slew 65.7 ps, skew 58.0 ps at SS (checks) |
+| `tdu_slice_eco` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make check-eco-changes` passes (186 of 39,291 instances, 0.47%); `make checks` all pass | setup +14.1 ps, hold +2.0 ps at 10 ps, IR 0.409%; clock slew 65.7 ps, skew 56.9 ps at SS, hold buffers 4.3% (checks) |
+| `lusk_tdu` | GDS and views; `signoff run --record`: **SIGNOFF PASS**, 29 checks; `make checks` all pass, the reset bound among them | setup +41.6 ps at SS, hold +4.2 ps at FF, IR 0.833%, 32,017 cells, 4,334.9 um2; clock slew 59.2 ps at SS, flat skew 90.8 ps at SS and 63.5 ps at FF, flat setup +23.2 ps, flat hold +25.1 ps at SS and +4.2 ps at FF, hold buffers 4.2% (checks) |
+| `lusk_tdu_eco` | not finished: the late change starts after the top's sign-off run and takes about two and a half hours, and its sign-off about one more | |
+
+The `tdu_slice`, `tdu_slice_eco` and `lusk_tdu` rows of
+`runs/signoff.csv` are this build's `--record` rows; the
+`lusk_tdu_eco` rows there are still release 1.1's.
+
+The bound of `presetn` is met on the top's layout: sign-off's slack item
+passes with it in the constraints, and `make check-reset-bound` reads a
+worst slack of 251.5 ps (at `apb_rdata[7]`) against 1.111 ns from the
+pin over the 19 APB outputs with a path from `presetn` and 1,097.4 ps at
+its synchronizer; the 16 reserved read bits are tied low and have no
+path. `rst_n` is met to its outputs and synchronizer with at least
+234.8 ps.
 
 The die-area goals of the locked limits are those of this RTL freeze:
 16,400 um2 for the slice, whose die at the specification's 54% utilization
@@ -57,29 +68,25 @@ empty.
 
 The slice's late change splits, in later rounds, the data nets and output
 ports still over the margin's limit on each route's extraction, as the
-top's does: on this slice the route of every signal net left seven nets
-over 110 ps at SS (up to 117.0 ps, `scan_out[1]` among them), the second
-round split ten nets and the third found none.
+top's does: on this slice the second round split ten nets and the third
+found none.
 
 Open:
 
-- **Top of the RTL of `5f56e90`**: routed with no violation. A first
-  route stalled at 34 M6 shorts, top nets on M7 just inside the edge of a
-  west slice's obstruction coming down to M6 there; the route stage now
-  obstructs M7 for signal wires in a 0.57 um band over each edge of a
-  slice's obstruction, and its detailed route ended clean after 16 passes
-  (`runs/rtl_5f56e90_layout.rst`, section 5). The repair stage, finish,
-  views and sign-off and the top's late change and its sign-off have not
-  run to their end; `make signoff` from a clean clone of `76877a0` is
-  running them. No revision of this RTL is signed off in a build that
-  still exists.
+- **Top's late change of the RTL of `5f56e90`**: not laid out to its end
+  in any build that still exists, so `lusk_tdu_eco` has no sign-off and
+  the present RTL is not signed off. It was started at 05:50 in the
+  build of `3f65f66`; `make signoff` in that build folder, if the folder
+  is kept, keeps the three finished revisions by content and runs it
+  again with its sign-off (about three and a half hours).
 - **Late-change stamp name**: `make checks` run with `OUT` set to a late
   change's folder warns "overriding recipe" for `stamps/eco.hash` and
   `7_final.odb`, since the flow's own repair stage and finish stage name
   their stamp and database the same; the checks build neither, so no
   recipe runs, but the names clash.
-- **Third repair round of the base**: in the builds up to release 1.1 it
-  found no slow net, so its split has run in no build (design review P22).
+- **Third repair round of the base**: it found no slow net in any build,
+  that of `3f65f66` among them, so its split has run in no build (design
+  review P22).
 - **Slice pins' delay steps**: a delay cell at a slice clock pin adds 29
   to 35 ps (a 33 ps step), so the balance can leave a slice's pin up to
   about 16 ps from its target. A finer step (resizing the branch's last
@@ -214,7 +221,7 @@ Debian package `rumur`.
 | `make model` | Both protocol models (outside CI) |
 | `make mutant-proofs`, `make mutant-outputs` | SBY proofs (4 minutes) and a port-trace comparison of RTL and mutant over every bench run (about an hour on 4 cores) for the mutant survivors that change no output; each has a `-bad` target that must fail (outside CI) |
 | `make checks` | The project's own checks of what sign-off does not judge (`DESIGN=` the level) |
-| `make signoff` | All four layouts (slice, slice ECO, top, top ECO) from a clean checkout, each judged by `signoff run --record`, `make checks` and, for an ECO, its changed-instance count; fails on a miss that `signoff/pending` does not list (keys `REVISION/STEP` for the project's own steps). `SIGNOFF_JOBS=N` runs steps side by side (sign-off runs take turns); about 7.5 hours with 3 from an empty build folder, 11 in sequence; stages whose inputs' content is unchanged are kept (release 1.0, with the layouts through the top's repair stage kept: 3 h 54 min; the build of `24e32de`, with the slice's layout and the top's through its detailed route kept: 5 h 33 min; the build of `a359b79`, with both layouts kept and the late changes run: 4 h 34 min; release 1.1, the build of `a0b5b88`, with both layouts and the slice's late change kept: 4 h 25 min). `SIGNOFF_CORES` (default 5) sets each sign-off run's cores |
+| `make signoff` | All four layouts (slice, slice ECO, top, top ECO) from a clean checkout, each judged by `signoff run --record`, `make checks` and, for an ECO, its changed-instance count; fails on a miss that `signoff/pending` does not list (keys `REVISION/STEP` for the project's own steps). `SIGNOFF_JOBS=N` runs steps side by side (sign-off runs take turns); about 7.5 hours with 3 from an empty build folder, 11 in sequence, on the RTL of release 1.1 (on the RTL of `5f56e90`, the build of `3f65f66` had the slice's revisions and the top's base signed off 5 h 7 min after its start, and the top's late change and its sign-off take about 3.5 hours more); stages whose inputs' content is unchanged are kept (release 1.0, with the layouts through the top's repair stage kept: 3 h 54 min; the build of `24e32de`, with the slice's layout and the top's through its detailed route kept: 5 h 33 min; the build of `a359b79`, with both layouts kept and the late changes run: 4 h 34 min; release 1.1, the build of `a0b5b88`, with both layouts and the slice's late change kept: 4 h 25 min). `SIGNOFF_CORES` (default 5) sets each sign-off run's cores |
 | `make views` | The hand-off views of all four revisions (GDS, LEF, Liberty by corner, netlist, SPEF by corner from sign-off, SDC by mode, scan chains) in `build/handoff/REVISION/`; needs each revision's sign-off run |
 | `signoff run signoff/tdu_slice.toml` | Sign-off of the slice, then `signoff/lusk_tdu.toml` for the top |
 
