@@ -22,7 +22,9 @@ whole: in `make signoff` from a clean clone of commit `3f65f66`
 (`runs/rtl_5f56e90_build2.rst`), `tdu_slice`, `tdu_slice_eco` and
 `lusk_tdu` are SIGNOFF PASS with `--record` and pass the project's
 checks, and the top's late change, `lusk_tdu_eco`, has not been laid out
-to its end. The last layout finished and signed off in all four
+to its end; the next build, from a clean clone of commit `f7a6277`
+(`runs/rtl_5f56e90_build3.rst`), repeated the slice's sign-off and the
+top's route with the same figures and stopped before the late changes. The last layout finished and signed off in all four
 revisions is release 1.1, commit `a0b5b88`, whose RTL is the one before
 these mends.** Commit `5f56e90` mends two faults of the RTL of release
 1.1: binning lost cycles of pipe 1 when both pipes needed a block in one
